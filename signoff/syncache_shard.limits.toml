@@ -1,0 +1,30 @@
+# syncache_shard: one of the eight identical shard partitions
+
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the planned 24,000 cells
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Shard share of the 3% static IR drop
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power at full load
+[power]
+macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x256 = 3.0 }
