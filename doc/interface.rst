@@ -28,35 +28,35 @@ alone. Sizes are given for ``WAYS`` = 4.
 
 The ports of ``syncache`` are listed below. The edge is that of the die.
 
-=====================  =====  =====  ==================================================
-Port                   Dir    Edge   Description
-=====================  =====  =====  ==================================================
-``clk``                in     west   core clock, 1.0 GHz
-``rst_n``              in     west   core reset, active low, asynchronous assertion
-``pclk``               in     west   APB clock, 100 MHz
-``presetn``            in     west   APB reset, active low, asynchronous assertion
-``rx_valid``           in     west   parser link, descriptor valid
-``rx_ready``           out    west   parser link, descriptor accepted
-``rx_data[511:0]``     in     west   parser link, descriptor (section 3.1)
-``promo_valid``        out    east   promotion link, record valid
-``promo_ready``        in     east   promotion link, record accepted
-``promo_data[511:0]``  out    east   promotion link, record (section 3.2)
-``synack_valid``       out    east   SYN-ACK link, request valid
-``synack_ready``       in     east   SYN-ACK link, request accepted
-``synack_data[511:0]`` out    east   SYN-ACK link, request (section 3.2)
-``apb_psel``           in     west   APB select
-``apb_penable``        in     west   APB enable
-``apb_pwrite``         in     west   APB write
-``apb_paddr[11:0]``    in     west   APB byte address
-``apb_pwdata[31:0]``   in     west   APB write data
-``apb_prdata[31:0]``   out    west   APB read data
-``apb_pready``         out    west   APB ready
-``apb_pslverr``        out    west   APB error
-``scan_en``            in     west   scan shift enable
-``scan_mode``          in     west   scan test mode
-``scan_in[11:0]``      in     west   scan chain inputs
-``scan_out[11:0]``     out    west   scan chain outputs
-=====================  =====  =====  ==================================================
+======================  =====  =====  ==================================================
+Port                    Dir    Edge   Description
+======================  =====  =====  ==================================================
+``clk``                 in     west   core clock, 1.0 GHz
+``rst_n``               in     west   core reset, active low, asynchronous assertion
+``pclk``                in     west   APB clock, 100 MHz
+``presetn``             in     west   APB reset, active low, asynchronous assertion
+``rx_valid``            in     west   parser link, descriptor valid
+``rx_ready``            out    west   parser link, descriptor accepted
+``rx_data[511:0]``      in     west   parser link, descriptor (section 3.1)
+``promo_valid``         out    east   promotion link, record valid
+``promo_ready``         in     east   promotion link, record accepted
+``promo_data[511:0]``   out    east   promotion link, record (section 3.2)
+``synack_valid``        out    east   SYN-ACK link, request valid
+``synack_ready``        in     east   SYN-ACK link, request accepted
+``synack_data[511:0]``  out    east   SYN-ACK link, request (section 3.2)
+``apb_psel``            in     west   APB select
+``apb_penable``         in     west   APB enable
+``apb_pwrite``          in     west   APB write
+``apb_paddr[11:0]``     in     west   APB byte address
+``apb_pwdata[31:0]``    in     west   APB write data
+``apb_prdata[31:0]``    out    west   APB read data
+``apb_pready``          out    west   APB ready
+``apb_pslverr``         out    west   APB error
+``scan_en``             in     west   scan shift enable
+``scan_mode``           in     west   scan test mode
+``scan_in[11:0]``       in     west   scan chain inputs
+``scan_out[11:0]``      out    west   scan chain outputs
+======================  =====  =====  ==================================================
 
 2.2 Link protocol
 -----------------
@@ -152,7 +152,8 @@ The hash H[31:0] is the Toeplitz hash of the 160-bit string
 I = {raddr, rport, listener} under the 192-bit key K (``HASH_KEY``). I[159]
 is the first bit of the string and K[191] the first bit of the key. For each
 j from 0 to 159 at which I[159-j] is 1, the 32-bit window K[191-j : 160-j] is
-added into H by exclusive OR. H is 0 when no bit of I is set.
+added into H by exclusive OR. H is 0 when no bit of I is set. The windows use
+K[191:1], so K[0] has no effect.
 
 The hash is split as follows.
 
@@ -369,9 +370,8 @@ its own domain. Internal logic leaves reset a few cycles after the port rises.
 Reset         What it does
 ============  ===================================================================
 ``rst_n``     Resets the core domain: ingress, dispatch, every shard, merge,
-              egress, tick generator, counters and the core's copy of the
-              configuration. ``rx_ready``, ``promo_valid`` and ``synack_valid``
-              fall within 4 cycles of ``clk`` after ``rst_n`` falls, and what
+              egress, tick generator and counters. ``rx_ready``,
+              ``promo_valid`` and ``synack_valid`` fall within 4 cycles of ``clk`` after ``rst_n`` falls, and what
               was in flight is lost. After release the shards clear their
               tables. If ENABLE is 1, the core then takes a new copy of the
               configuration and becomes ACTIVE, without software action.
@@ -381,10 +381,11 @@ Reset         What it does
 ``presetn``   Resets the APB domain: every register of section 5 returns to its
               reset value, so ENABLE becomes 0. The core sees ENABLE fall and
               behaves as in section 5.3, finishing what is in flight with its
-              old copy. The next enable clears the tables. ``apb_pready`` is 0
-              while the APB domain is in reset, so an access that starts in the
-              first cycle after ``presetn`` rises waits until the logic behind
-              it is out of reset.
+              old copy. The next enable clears the tables. ``apb_pready``
+              falls within 3 cycles of ``pclk`` after ``presetn`` falls and
+              stays 0 while the APB domain is in reset, so an access that
+              starts in the first cycle after ``presetn`` rises waits until
+              the logic behind it is out of reset.
 ============  ===================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
