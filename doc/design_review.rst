@@ -1,0 +1,164 @@
+.. ===========================================================================
+.. design_review.rst : failing cases found in the plan, with fixes
+.. ===========================================================================
+
+==========================
+Asyut-SYNC design review
+==========================
+
+1 Review
+========
+
+The plan was reviewed before design work by independent readers who had only
+the requirements and the plan. They worked concrete cases through it step by
+step, recomputed its budgets, and reported only faults that they could show
+with a failing case. The plan was fixed as stated below, and no target was
+relaxed. Cases DR1 to DR7 come from the first reading. Cases R2-1 to R2-3 come
+from a second reading of the fixed plan, which looked at the resets and mode
+changes. Sections named below are those of the Asyut-SYNC specification.
+
+2 Findings
+==========
+
+Each finding is listed with its failing case, its severity, the fix and the
+bench run (``+test`` name) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - One SYN in an idle shard and no ACK. The sweep at its due tick sent the
+       first retransmit and pushed the new slot into a reschedule queue that
+       only other operations drained. None came, so the entry never
+       retransmitted again or expired. Every sweep's last push was left behind
+       the same way, and four such entries stopped every timer of the shard.
+     - high
+     - The reschedule queue is removed. Every entry is due RTO ticks after its
+       write, so each operation's own wheel access is a read-modify-write of
+       slot ``now`` + RTO, known at issue. The one-deep forward covers two
+       operations in a row on one slot (section 3.4).
+     - ``dr1_single_syn``, shard pipeline model
+   * - DR2
+     - Four SYNs to one bucket within one tick, and no ACK. The single sweep
+       operation on that bucket found four due ways but had one result
+       register and one result slot, so three retransmits were lost and two
+       expiries in one operation counted as one.
+     - high
+     - The sweep issues one operation per due way. A bucket stays in the sweep
+       register until S3 finds no due way left in it. Issue waits until the
+       result queue can take a result from every operation in flight
+       (sections 3.4 and 3.5).
+     - ``dr2_bucket_sweep``, shard pipeline model
+   * - DR3
+     - One SYN tuple repeated every cycle. Every copy goes to one shard, whose
+       request queue never empties. With strict request priority the sweep
+       never got a slot, every tick after the first was an overrun, and no
+       entry of that shard was retransmitted or expired during the flood.
+     - medium
+     - While a tick is held, every fourth operation slot goes to the sweep
+       even when requests wait (section 3.4).
+     - ``dr3_flood``
+   * - DR4
+     - Two cases. With ENABLE at 0 and entries kept, a new hash or ISN key is
+       written and ENABLE is set again, so ACKs for SYN-ACKs sent under the old
+       keys miss or reach another bucket, and old entries retransmit under a
+       stale bucket and fingerprint. With ``synack_ready`` low and eight SYNs
+       queued, ENABLE is cleared and new keys are written 20 ns later, so the
+       queued SYNs are inserted under the old hash key with an ISN from the
+       new key, and all eight connections fail.
+     - medium
+     - Configuration writes are accepted only while ENABLE is 0 and
+       STATUS.IDLE is 1, and end with PSLVERR otherwise. The next enable
+       after such a write clears every tag and wheel word, with ``rx_ready``
+       low until done (section 4.1).
+     - ``dr4_reconfig``
+   * - DR5
+     - RTO of 16 ticks and a retransmit limit of 5 give an entry 96 ticks of
+       life. Ways inserted at ticks 0, 40, 50 and 60 and a SYN at tick 70 gave
+       six-bit modular ages of 6, 30, 20 and 10, so the way from tick 40 was
+       evicted instead of the one from tick 0.
+     - medium
+     - The age is the insertion order of the bucket's valid ways, compacted
+       on every write, so it never wraps (section 3.5).
+     - ``dr5_age_order``
+   * - DR6
+     - The top was planned at 16,000 cells. The keyed Toeplitz hash alone is
+       about 10,200 cells (32 x (160 AND2 + 159 XOR2)), and the registers the
+       plan names are about 8,400 flip-flops, of which 4,656 are the two-entry
+       merge buffers. The top comes to 24,000 to 25,000 cells.
+     - medium
+     - No function is cut. A one-entry landing register per shard would leave
+       one result credit over a loop of five to six cycles, which is 0.17 to
+       0.2 results per cycle per shard, and the queueing that follows would
+       stall the parser link. The planned size is corrected to about 24,000
+       cells at the top and 216,000 in all (section 10).
+     - cell count of the first synthesis at each level, ``workload``
+       (``FIGURE rx_per_kcycle``)
+   * - DR7
+     - The shard's named registers are at least 7,100 flip-flops, 2,590 um2 at
+       0.3645 um2 each, which left 810 um2 for about 17,000 other cells. At
+       about 0.09 um2 a cell the shard's cells take about 4,110 um2, so an
+       outline of 260 x 130 um starts at 54% instead of 52%.
+     - medium
+     - The outline is derived from the first synthesis's cell area, scan
+       flip-flops included, at 52%. The estimate is about 265 x 133 um for a
+       shard and 1,180 x 395 um for the die (section 5).
+     - utilization of the first placed shard, 52% within one point
+   * - R2-1
+     - A reset of one clock domain alone. A core reset with ENABLE at 1 left
+       the core without a valid copy of the configuration while the APB
+       registers kept theirs, and the plan did not say whether the core took a
+       new copy or whether the tables were cleared. An
+       APB reset returned the registers to their reset values while the core
+       kept entries made under the old keys, which a later enable would have
+       kept under the new ones.
+     - medium
+     - After a core reset alone the core keeps ``rx_ready`` low until it has
+       taken a new copy, which it does by itself when ENABLE is 1, and the
+       tables are cleared. An APB reset alone returns ENABLE to 0, so the core
+       drains and keeps its old copy, and the APB reset marks the
+       configuration dirty, so the next enable clears the tables
+       (section 4.3).
+     - ``core_reset``, ``apb_reset``
+   * - R2-2
+     - ENABLE cleared while a sweep runs and a tick is held. The plan left
+       timer behaviour while disabled open. If STATUS.IDLE rose with sweep
+       work left, a new ISN key could be written, and an entry retransmitted
+       after the next enable would carry an ISN under the new key for a
+       handshake that its peer had begun under the old one.
+     - medium
+     - Clearing ENABLE stops new ticks and lets the current sweep and a held
+       tick finish. STATUS.IDLE includes the sweep register and any held tick.
+       Any configuration write marks the copy dirty, so the next enable
+       clears the tables (section 4.2).
+     - ``dr4_reconfig``, handshake message model where it applies
+   * - R2-3
+     - ``rst_n`` falls shortly before a ``clk`` edge. The synchronizer's
+       output fell at once and reached the synchronous-reset inputs of the
+       core's flip-flops inside their setup window, so some took the reset at
+       that edge and others a cycle later, any could go metastable, and the
+       path could not be timed.
+     - medium
+     - Each synchronizer asserts asynchronously and releases through two
+       flops, and its output passes through two more flops without reset,
+       which drive every synchronous reset, the shards' ``rst_n`` included
+       (section 4.4).
+     - crossings check of sign-off on the reset, ``core_reset``
+
+3 Checks without a fault
+========================
+
+The readers also worked through the following and found no fault: the
+forwarding depth (reads on even edges, writes at E+3, one forward register),
+the SRAM access time of 218 ps (240 ps derated) against each pipeline stage,
+the uncontended latency against the bound of 16 cycles, the request credit
+loop of 8 credits over about six cycles, the routing capacity of the spine and
+the pin room on both edges, the tag and record widths and the rebuild of
+H[31:3], the core reset alone with ``rx_ready`` low through the clear, and the
+IR-drop split of 2% at the top and 1% in each shard.
