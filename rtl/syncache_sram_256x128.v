@@ -1,0 +1,23 @@
+// ===========================================================================
+// syncache_sram_256x128.v : single-port 256 x 128 SRAM
+// ===========================================================================
+
+module syncache_sram_256x128 (
+    input  wire         clk,
+    input  wire         ce_in,
+    input  wire         we_in,
+    input  wire [7:0]   addr_in,
+    input  wire [127:0] wd_in,
+    output wire [127:0] rd_out
+);
+
+fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+);
+
+endmodule
