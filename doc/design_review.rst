@@ -61,8 +61,11 @@ bench run (``+test`` name) or flow run that covers it.
        never got a slot, every tick after the first was an overrun, and no
        entry of that shard was retransmitted or expired during the flood.
      - medium
-     - While a tick is held, every fourth operation slot goes to the sweep
-       even when requests wait (section 3.4).
+     - Whenever sweep work waits, every fourth operation slot goes to the
+       sweep even when requests wait (section 3.4). The plan gave the slot
+       only while a tick was held, which left a flooded shard's due entries
+       up to one tick period late. The wider rule serves them within their
+       own tick.
      - ``dr3_flood``
    * - DR4
      - Two cases. With ENABLE at 0 and entries kept, a new hash or ISN key is

@@ -242,8 +242,8 @@ expires at the tick that brings ``now`` to n + (RETX_LIMIT + 1) RTO.
 A tick that arrives while the shard is still handling the buckets of the
 previous one is held, and taken when that work ends. A tick that arrives
 while one is already held is dropped and counted (``OVERRUN``), and ``now``
-does not advance for it. While a tick is held, the shard gives at least one
-of every four operation slots to due entries, whatever the request load.
+does not advance for it. While due entries wait, the shard gives at least one
+of every four operation slots to them, whatever the request load.
 
 4.5 Ordering
 ------------

@@ -329,12 +329,12 @@ or expires as section 4.4 of the Asyut-SYNC interface states.
 
 A tick is held until the sweep register is empty and is then taken, ahead of
 requests. A second tick that arrives while one is held is dropped and counted
-as an overrun. While a tick is held, every fourth operation slot goes to the
-sweep even when requests wait, so that a flood on one shard cannot stop its
-timers. The sweep of a shard whose request queue never empties advances only
-once the next tick is held, and then at one operation in eight cycles. Its due
-entries are handled up to one tick period late, and no tick is dropped while
-each tick's sweep needs at most TICK_PERIOD / 8 operations.
+as an overrun. Whenever sweep work waits, every fourth operation slot goes to
+the sweep even when requests wait, so that a flood on one shard cannot stop
+its timers. The sweep of a shard whose request queue never empties advances at
+one operation in eight cycles, within the tick that found its entries, and no
+tick is dropped while each tick's sweep needs at most TICK_PERIOD / 8
+operations.
 
 3.5 Entries, queues and clear
 -----------------------------
