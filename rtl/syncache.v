@@ -281,6 +281,7 @@ wire [2319:0] shard_res_data;
 wire [7:0]    merge_credit;
 wire [3:0]    near_credit;
 wire [31:0]   shard_scan_out;
+wire [7:0]    chain_in = scan_in[7:0] & {8{scan_mode}};
 
 syncache_shard u_shard0 (
     .clk            (clk),
@@ -308,7 +309,7 @@ syncache_shard u_shard0 (
     .evt_overrun    (shard_events[7]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[2:0], scan_in[0]}),
+    .scan_in        ({shard_scan_out[2:0], chain_in[0]}),
     .scan_out       (shard_scan_out[3:0])
 );
 
@@ -338,7 +339,7 @@ syncache_shard u_shard1 (
     .evt_overrun    (shard_events[15]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[6:4], scan_in[1]}),
+    .scan_in        ({shard_scan_out[6:4], chain_in[1]}),
     .scan_out       (shard_scan_out[7:4])
 );
 
@@ -368,7 +369,7 @@ syncache_shard u_shard2 (
     .evt_overrun    (shard_events[23]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[10:8], scan_in[2]}),
+    .scan_in        ({shard_scan_out[10:8], chain_in[2]}),
     .scan_out       (shard_scan_out[11:8])
 );
 
@@ -398,7 +399,7 @@ syncache_shard u_shard3 (
     .evt_overrun    (shard_events[31]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[14:12], scan_in[3]}),
+    .scan_in        ({shard_scan_out[14:12], chain_in[3]}),
     .scan_out       (shard_scan_out[15:12])
 );
 
@@ -428,7 +429,7 @@ syncache_shard u_shard4 (
     .evt_overrun    (shard_events[39]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[18:16], scan_in[4]}),
+    .scan_in        ({shard_scan_out[18:16], chain_in[4]}),
     .scan_out       (shard_scan_out[19:16])
 );
 
@@ -458,7 +459,7 @@ syncache_shard u_shard5 (
     .evt_overrun    (shard_events[47]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[22:20], scan_in[5]}),
+    .scan_in        ({shard_scan_out[22:20], chain_in[5]}),
     .scan_out       (shard_scan_out[23:20])
 );
 
@@ -488,7 +489,7 @@ syncache_shard u_shard6 (
     .evt_overrun    (shard_events[55]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[26:24], scan_in[6]}),
+    .scan_in        ({shard_scan_out[26:24], chain_in[6]}),
     .scan_out       (shard_scan_out[27:24])
 );
 
@@ -518,7 +519,7 @@ syncache_shard u_shard7 (
     .evt_overrun    (shard_events[63]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        ({shard_scan_out[30:28], scan_in[7]}),
+    .scan_in        ({shard_scan_out[30:28], chain_in[7]}),
     .scan_out       (shard_scan_out[31:28])
 );
 
@@ -757,8 +758,12 @@ assign pipeline_empty = ingress_empty
 // ===========================================================================
 
 // Chains 8 to 11 hold the top's own flops and are stitched in layout
-assign scan_out[7:0]  = {shard_scan_out[31], shard_scan_out[27], shard_scan_out[23], shard_scan_out[19],
-                         shard_scan_out[15], shard_scan_out[11], shard_scan_out[7],  shard_scan_out[3]};
+// The shard chains cross the die, so their ends are gated by scan_mode. In
+// mode func they are then constant and need no timing at 1.0 ns.
+wire [7:0] chain_out = {shard_scan_out[31], shard_scan_out[27], shard_scan_out[23], shard_scan_out[19],
+                        shard_scan_out[15], shard_scan_out[11], shard_scan_out[7],  shard_scan_out[3]};
+
+assign scan_out[7:0]  = chain_out & {8{scan_mode}};
 assign scan_out[11:8] = 4'd0;
 
 endmodule

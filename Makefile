@@ -1,0 +1,199 @@
+# ===========================================================================
+# Makefile : Asyut-SYNC build, layout and sign-off
+# ===========================================================================
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+DESIGN       ?= syncache_shard
+BUILD_ROOT   ?= build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LEVELS        = syncache_shard syncache
+VIEW_CORNERS  = slow typical fast
+SIGNOFF_RUN   = signoff run -j $(THREADS)
+
+# Mutants join the CI sign-off run once the bench passes: set to ",mutants"
+CI_MUTANTS   ?=
+
+.PHONY: all bench model synth floorplan place cts route finish views \
+        equiv early signoff ci ci-signoff ci-flow ci-equiv ci-early \
+        ci-floorplan clean FORCE
+
+# ===========================================================================
+# Content stamps
+# ===========================================================================
+
+# A stage's stamp holds the hash of every input file and setting. It is
+# rewritten only when that hash changes, so a stage is redone when its
+# inputs' content changes and never for a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+json_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# Environment of every tool run of one level
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Runs a command into a log, and shows the log's end if it fails
+logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
+
+# ===========================================================================
+# Levels
+# ===========================================================================
+
+SHARD_VIEWS      = $(BUILD_ROOT)/syncache_shard/views
+SHARD_VIEW_FILES = $(SHARD_VIEWS)/syncache_shard.lef $(VIEW_CORNERS:%=$(SHARD_VIEWS)/syncache_shard_%.lib)
+
+syncache_shard_JSON       = designs/syncache_shard.json
+syncache_shard_BLACKBOXES =
+syncache_shard_VIEWS      =
+syncache_JSON             = design.json
+syncache_BLACKBOXES       = syncache_shard
+syncache_VIEWS            = $(SHARD_VIEW_FILES)
+
+# level_rules(DESIGN): synthesis and layout stages of one level
+define level_rules
+$(1)_SOURCES = $$(call json_files,$$($(1)_JSON))
+$(1)_SDC     = constraints/$(1).sdc
+$(1)_FLOW    = flow/$(1).tcl $$(wildcard flow/common*.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/synth: FORCE
+	$$(call content_stamp,$$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_VERSION) $$($(1)_BLACKBOXES))
+
+$(BUILD_ROOT)/$(1)/synth/$(1).v: $(BUILD_ROOT)/$(1)/stamps/synth
+	@mkdir -p $(BUILD_ROOT)/$(1)/synth
+	@echo "synthesis of $(1)"
+	@$$(call logged,$(BUILD_ROOT)/$(1)/synth/synth.log,$$(call level_env,$(1)) SYNTH_SDC=$$($(1)_SDC) SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' $$(call synth_command,$(BUILD_ROOT)/$(1)) $$($(1)_SOURCES))
+	@grep -h "FLOW-040" $(BUILD_ROOT)/$(1)/synth/synth.log
+
+$(BUILD_ROOT)/$(1)/stamps/floorplan: FORCE | $(BUILD_ROOT)/$(1)/synth/$(1).v $$(if $$($(1)_VIEWS),$(SHARD_VIEWS)/done)
+	$$(call content_stamp,$(BUILD_ROOT)/$(1)/synth/$(1).v $$($(1)_VIEWS) flow/floorplan.tcl $$($(1)_FLOW) $$($(1)_SDC) tools/tools.mk,$$(PNR_VERSION))
+
+$(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/stamps/floorplan
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@echo "floorplan of $(1)"
+	@$$(call logged,$(BUILD_ROOT)/$(1)/logs/floorplan.log,$$(call level_env,$(1)) $$(PNR) flow/floorplan.tcl)
+endef
+
+# stage_rules(DESIGN,STAGE,PREVIOUS): one layout stage after the floorplan
+define stage_rules
+$(BUILD_ROOT)/$(1)/stamps/$(2): FORCE | $(BUILD_ROOT)/$(1)/$(3).odb
+	$$(call content_stamp,$(BUILD_ROOT)/$(1)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl $$($(1)_FLOW) $$($(1)_SDC) tools/tools.mk,$$(PNR_VERSION))
+
+$(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/stamps/$(2)
+	@mkdir -p $(BUILD_ROOT)/$(1)/logs
+	@echo "$(2) of $(1)"
+	@$$(call logged,$(BUILD_ROOT)/$(1)/logs/$(2).log,$$(call level_env,$(1)) $$(PNR) flow/$(2).tcl)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+
+# ===========================================================================
+# Targets of one level (DESIGN=...)
+# ===========================================================================
+
+synth:     $(BUILD_ROOT)/$(DESIGN)/synth/$(DESIGN).v
+floorplan: $(BUILD_ROOT)/$(DESIGN)/floorplan.odb
+place:     $(BUILD_ROOT)/$(DESIGN)/place.odb
+cts:       $(BUILD_ROOT)/$(DESIGN)/cts.odb
+route:     $(BUILD_ROOT)/$(DESIGN)/route.odb
+finish:    $(BUILD_ROOT)/$(DESIGN)/finish.odb
+
+# ===========================================================================
+# Shard views for the top
+# ===========================================================================
+
+$(BUILD_ROOT)/syncache_shard/stamps/views: FORCE | $(BUILD_ROOT)/syncache_shard/finish.odb
+	$(call content_stamp,$(BUILD_ROOT)/syncache_shard/finish.odb flow/views.tcl $(syncache_shard_FLOW) $(syncache_shard_SDC) tools/tools.mk,$(PNR_VERSION) $(VIEW_CORNERS))
+
+# Each corner is written by a run of its own, without the input driver of
+# the SDC, so that every view has its own corner's clock-to-output and no
+# driver delay in its arcs.
+$(SHARD_VIEWS)/done: $(BUILD_ROOT)/syncache_shard/stamps/views
+	@mkdir -p $(SHARD_VIEWS) $(BUILD_ROOT)/syncache_shard/logs
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views of syncache_shard, $$corner corner"; \
+	    $(call logged,$(BUILD_ROOT)/syncache_shard/logs/views_$$corner.log,$(call level_env,syncache_shard) CORNER=$$corner SDC_NO_DRIVER=1 $(PNR) flow/views.tcl); \
+	done
+	@touch $@
+
+views: $(SHARD_VIEWS)/done
+
+# ===========================================================================
+# Bench and models
+# ===========================================================================
+
+bench:
+	SIM='$(SIM)' tb/run.sh
+
+model:
+	model/run.sh
+
+# ===========================================================================
+# Equivalence of the placed shard
+# ===========================================================================
+
+$(BUILD_ROOT)/$(DESIGN)/stamps/equiv: FORCE | $(BUILD_ROOT)/$(DESIGN)/place.odb
+	$(call content_stamp,$(BUILD_ROOT)/$(DESIGN)/place.odb $($(DESIGN)_SOURCES) $(EQUIV_SCRIPT) tools/tools.mk,$(EQUIV_VERSION) $(EQUIV_WALL_S))
+
+$(BUILD_ROOT)/$(DESIGN)/equiv/pass: $(BUILD_ROOT)/$(DESIGN)/stamps/equiv
+	@echo "equivalence of the placed $(DESIGN) against its RTL"
+	@$(call level_env,$(DESIGN)) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_STAGES=$(BUILD_ROOT)/$(DESIGN)/synth/stages \
+	    $(EQUIV) $(DESIGN) $(BUILD_ROOT)/$(DESIGN)/place.odb $(BUILD_ROOT)/$(DESIGN)/equiv $($(DESIGN)_SOURCES)
+	@touch $@
+
+equiv: $(BUILD_ROOT)/$(DESIGN)/equiv/pass
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+early: $(BUILD_ROOT)/syncache_shard/place.odb $(BUILD_ROOT)/syncache/synth/syncache.v
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml --early $(BUILD_ROOT)/syncache_shard/place.def --out $(BUILD_ROOT)/signoff/syncache_shard.early
+	$(SIGNOFF_RUN) signoff/syncache.toml --early $(BUILD_ROOT)/syncache/synth/syncache.v --out $(BUILD_ROOT)/signoff/syncache.early
+
+signoff: $(BUILD_ROOT)/syncache_shard/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard
+	$(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache
+
+all: signoff
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+
+ci: ci-signoff ci-flow ci-equiv ci-early ci-floorplan
+
+ci-signoff:
+	$(SIGNOFF_RUN) signoff/syncache.toml --only lock,design,bench$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache.ci
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml --only lock,design,bench$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache_shard.ci
+
+ci-flow:
+	$(MAKE) place DESIGN=syncache_shard
+
+ci-equiv:
+	$(MAKE) equiv DESIGN=syncache_shard
+
+ci-early: early
+
+ci-floorplan: $(BUILD_ROOT)/syncache_shard/place.odb
+	@echo "floorplan and scan targets of the placed syncache_shard"
+	@$(call logged,$(BUILD_ROOT)/syncache_shard/logs/check_floorplan.log,$(call level_env,syncache_shard) $(PNR) scripts/check_floorplan.tcl)
+	@grep -h "^utilization\|^check_floorplan" $(BUILD_ROOT)/syncache_shard/logs/check_floorplan.log
+
+clean:
+	rm -rf $(addprefix $(BUILD_ROOT)/,$(LEVELS) signoff)
+
+FORCE:

@@ -1,0 +1,162 @@
+# ===========================================================================
+# syncache.sdc : top-level constraints
+# ===========================================================================
+
+# Sign-off names its mode (func or shift) in SDC_MODE. Synthesis and layout
+# read this file without it and leave the scan controls free, so that shift
+# paths get hold repair beside the functional ones.
+if {[info exists ::env(SDC_MODE)]} {
+    set sdc_mode $::env(SDC_MODE)
+} else {
+    set sdc_mode layout
+}
+
+# ===========================================================================
+# Clocks
+# ===========================================================================
+
+# Shift runs the core clock at the APB period
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1000}]
+
+create_clock -name clk  -period $core_period [get_ports clk]
+create_clock -name pclk -period 10000        [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# ===========================================================================
+# Mode
+# ===========================================================================
+
+# Scan enable and test mode are held in each sign-off mode. Layout holds
+# only scan_mode, which gates the chain ends at the ports, and leaves scan_en
+# free so that one database closes both modes.
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# ===========================================================================
+# On-chip variation
+# ===========================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ===========================================================================
+# Port drive and load
+# ===========================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ===========================================================================
+# Core links on clk
+# ===========================================================================
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# Parser link
+set_input_delay  {*}$core_outside -max 400 [get_ports {rx_valid rx_data[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {rx_valid rx_data[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports rx_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports rx_ready]
+
+# Promotion link
+set_input_delay  {*}$core_outside -max 450 [get_ports promo_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports promo_ready]
+set_output_delay {*}$core_outside -max 450 [get_ports {promo_valid promo_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {promo_valid promo_data[*]}]
+
+# SYN-ACK link
+set_input_delay  {*}$core_outside -max 550 [get_ports synack_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports synack_ready]
+set_output_delay {*}$core_outside -max 550 [get_ports {synack_valid synack_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {synack_valid synack_data[*]}]
+
+# ===========================================================================
+# Scan ports on clk
+# ===========================================================================
+
+# Scan ports share the west edge with the parser link and take its budget.
+set_input_delay  {*}$core_outside -max 400 [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# ===========================================================================
+# APB on pclk
+# ===========================================================================
+
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ===========================================================================
+# Resets
+# ===========================================================================
+
+# Both resets are asserted asynchronously and released through the reset
+# synchronizer of their own domain, so they may arrive at any time.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+
+# Core reset wire to its synchronizer, bounded to one core cycle, no hold
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# APB reset wire to its synchronizer, bounded to one core cycle, no hold
+set_max_delay -ignore_clock_latency 1000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# ===========================================================================
+# Crossings from pclk to clk
+# ===========================================================================
+
+# Each bound is one core cycle, well inside the two core cycles that the
+# two-flop synchronizers take, so data that a synchronized signal qualifies
+# is settled before it is read. Hold is not checked across the domains.
+
+# ENABLE into its synchronizer
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_cells u_control.u_enable_sync.meta*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_control.u_enable_sync.meta*]
+
+# Configuration words, copied under the synchronized enable while APB holds them
+set config_copy [get_cells {u_control.tick_period_copy* u_control.rto_copy* u_control.retx_limit_copy*
+                            u_control.hash_key_copy* u_control.isn_key_copy* u_control.dirty_copy*}]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to $config_copy
+set_false_path -hold -from [get_clocks pclk] -to $config_copy
+
+# Counter read request into its synchronizer
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_cells u_counters.u_request_sync.meta*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_counters.u_request_sync.meta*]
+
+# Counter index, held by APB while its request is open
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_cells u_counters.snapshot*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_counters.snapshot*]
+
+# ===========================================================================
+# Crossings from clk to pclk
+# ===========================================================================
+
+# Core reset, active and idle status into their synchronizer
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.u_status_sync.meta*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.u_status_sync.meta*]
+
+# Counter read acknowledge into its synchronizer
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.u_acknowledge_sync.meta*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.u_acknowledge_sync.meta*]
+
+# Counter snapshot, loaded with the acknowledge and held until the next read
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.prdata*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.prdata*]
