@@ -1,0 +1,80 @@
+# ===========================================================================
+# syncache_shard.tcl : shard partition settings by stage
+# ===========================================================================
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+
+set sram_macros {fakeram_256x128 fakeram7_64x256}
+set hard_blocks {}
+set views_dir   $build_dir/views
+set use_slvt    0
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+# Outline: cell area after the scan swap plus SRAM area, over 0.52, in a
+# core twice as wide as high
+set core_utilization     0.52
+set core_aspect          0.5
+set core_margin          1.08
+
+# SRAMs
+set record_pattern       {u_record_ram(\d+)}
+set tag_pattern          {u_tag_ram}
+set wheel_pattern        {u_wheel_ram}
+set pin_channel          12.0
+set macro_halo_x         1.08
+set macro_halo_y         0.54
+
+# Spare room between ways 1 and 2, kept half empty down to 10 um below the
+# SRAMs
+set corridor_after_way   1
+set corridor_density     50
+set corridor_reach       10.0
+
+# Taps
+set tap_distance         25
+
+# Pins
+set signal_layers        {M2 M6}
+set pin_layers_hor       {}
+set pin_layers_ver       {M5}
+set pin_corner_avoidance 2.0
+
+# Power grid
+set rail_width           0.018
+set rail_pitch           0.54
+set stripe_layers        {M5    M6}
+set stripe_widths        {0.12  0.288}
+set stripe_spacings      {0.072 0.096}
+set stripe_pitches       {5.4   5.4}
+set stripe_offsets       {0.3   0.513}
+set stripe_cut_pitches   {M5 {}}
+set supply_pin_layers    {M6}
+set sram_grid_halo       0.0
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+# The shard holds no synchronizer, so every flop joins a chain.
+set scan_chains {
+    {scan_in[0] scan_out[0] clk}
+    {scan_in[1] scan_out[1] clk}
+    {scan_in[2] scan_out[2] clk}
+    {scan_in[3] scan_out[3] clk}
+}
+set scan_exclude_pattern    {}
+set scan_last_avoid_pattern {}
+set scan_band               10.0
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+set place_density        0.60
+set place_options        {}
+set place_setup_margin   0

@@ -1,0 +1,42 @@
+#!/bin/bash
+# ===========================================================================
+# run.sh : floorplan check against deliberately broken layouts
+# ===========================================================================
+
+# Each case edits a copy of a level's placed DEF and must make the check
+# fail. Run from the repository root after placing both levels.
+set -u
+build_root=${BUILD_ROOT:-build}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+cases=$(dirname "$0")
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+
+passed=0
+failed=0
+for edit in "$cases"/*.sed; do
+    name=$(basename "$edit" .sed)
+    case $name in
+        shard_*) design=syncache_shard ;;
+        top_*)   design=syncache ;;
+    esac
+
+    sed -f "$edit" "$build_root/$design/place.def" > "$scratch/$name.def"
+    if cmp -s "$scratch/$name.def" "$build_root/$design/place.def"; then
+        echo "$name: the edit changed nothing"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    if DESIGN=$design BUILD_DIR=$build_root/$design PLATFORM_DIR=$platform CHECK_DEF=$scratch/$name.def \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$scratch/$name.log" 2>&1; then
+        echo "$name: the check passed a broken layout"
+        failed=$((failed + 1))
+    else
+        echo "$name: caught, $(grep -m1 '^FAIL' "$scratch/$name.log")"
+        passed=$((passed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
