@@ -80,14 +80,34 @@ set_output_delay {*}$core_outside -max 550 [get_ports {synack_valid synack_data[
 set_output_delay {*}$core_outside -min 0   [get_ports {synack_valid synack_data[*]}]
 
 # ===========================================================================
-# Scan ports on clk
+# Scan ports
 # ===========================================================================
 
 # Scan ports share the west edge with the parser link and take its budget.
-set_input_delay  {*}$core_outside -max 400 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Chain 11 holds the pclk flops, so its ends count from pclk.
+set scan_core_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set scan_apb_outside  [at_mean_arrival pclk]
+
+set_input_delay  {*}$core_outside     -max 400 $scan_core_inputs
+set_input_delay  {*}$core_outside     -min 0   $scan_core_inputs
+set_output_delay {*}$core_outside     -max 400 $scan_core_outputs
+set_output_delay {*}$core_outside     -min 0   $scan_core_outputs
+set_input_delay  {*}$scan_apb_outside -max 400 [get_ports {scan_in[11]}]
+set_input_delay  {*}$scan_apb_outside -min 0   [get_ports {scan_in[11]}]
+set_output_delay {*}$scan_apb_outside -max 400 [get_ports {scan_out[11]}]
+set_output_delay {*}$scan_apb_outside -min 0   [get_ports {scan_out[11]}]
+
+# Layout alone leaves scan_en free, so that shift paths get hold repair. It
+# changes only in shift, where both clocks run at 10 ns, so its setup there
+# gets ten core cycles. Sign-off holds it at 0 in func and times it at 10 ns
+# in shift, so neither mode sees these two lines.
+if {$sdc_mode eq "layout"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
 
 # ===========================================================================
 # APB on pclk

@@ -72,3 +72,12 @@ set_input_delay  {*}$outside -max 600 $shard_inputs
 set_input_delay  {*}$outside -min 0   $shard_inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
+
+# Layout alone leaves scan_en free, so that shift paths get hold repair. It
+# changes only in shift, where the clock runs at 10 ns, so its setup there
+# gets ten cycles. Sign-off holds it at 0 in func and times it at 10 ns in
+# shift, so neither mode sees these two lines.
+if {$sdc_mode eq "layout"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  9  -from [get_ports scan_en]
+}
