@@ -268,8 +268,9 @@ bucket                                     that of some serial order in which de
 Operations on one wheel slot               Every entry that is due at that slot is found.
 A tick during the handling of the          Held, or dropped and counted when one is held
 previous one                               already (section 4.4).
-Results of one shard                       Leave in the order in which the shard made them,
-                                           on each link and across the two links.
+Results of one shard                       Leave in the order in which the shard made them
+                                           on each link. Across the two links the order is
+                                           free.
 Results of different shards                The order is free. Each link gives its free
                                            cycles to the shards in round-robin order.
 APB access during an APB reset             Not accepted. ``apb_pready`` is 0.
@@ -278,8 +279,9 @@ Configuration writes with traffic in       Refused with PSLVERR (section 5.2).
 flight
 =========================================  ==================================================
 
-A result of one shard waits behind the results that the shard made before it,
-so a stalled SYN-ACK link also holds that shard's later promotions.
+A result of one shard can wait behind results of the other link that the
+shard made before it, so a stalled SYN-ACK link can also hold that shard's
+later promotions.
 
 4.6 Throughput and latency
 --------------------------
@@ -381,11 +383,13 @@ Reset         What it does
 ``presetn``   Resets the APB domain: every register of section 5 returns to its
               reset value, so ENABLE becomes 0. The core sees ENABLE fall and
               behaves as in section 5.3, finishing what is in flight with its
-              old copy. The next enable clears the tables. ``apb_pready``
-              falls within 3 cycles of ``pclk`` after ``presetn`` falls and
-              stays 0 while the APB domain is in reset, so an access that
-              starts in the first cycle after ``presetn`` rises waits until
-              the logic behind it is out of reset.
+              old copy. The next enable clears the tables. The registers
+              take their reset values, and ``apb_pready`` is 0, from the
+              third rising edge of ``pclk`` after ``presetn`` falls until
+              the logic leaves reset, so ``rx_ready`` falls within 3 cycles
+              of ``pclk`` and 4 of ``clk``, and an access that starts in
+              the first cycle after ``presetn`` rises waits until the logic
+              behind it is out of reset.
 ============  ===================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
