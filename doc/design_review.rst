@@ -43,7 +43,7 @@ bench run (``+test`` name) or flow run that covers it.
        write, so each operation's own wheel access is a read-modify-write of
        slot ``now`` + RTO, known at issue. The one-deep forward covers two
        operations in a row on one slot (section 3.4).
-     - ``dr1_single_syn``, shard pipeline model
+     - ``dr1``, shard pipeline model
    * - DR2
      - Four SYNs to one bucket within one tick, and no ACK. The single sweep
        operation on that bucket found four due ways but had one result
@@ -54,7 +54,7 @@ bench run (``+test`` name) or flow run that covers it.
        register until S3 finds no due way left in it. Issue waits until the
        result queue can take a result from every operation in flight
        (sections 3.4 and 3.5).
-     - ``dr2_bucket_sweep``, shard pipeline model
+     - ``dr2``, shard pipeline model
    * - DR3
      - One SYN tuple repeated every cycle. Every copy goes to one shard, whose
        request queue never empties. With strict request priority the sweep
@@ -66,7 +66,7 @@ bench run (``+test`` name) or flow run that covers it.
        only while a tick was held, which left a flooded shard's due entries
        up to one tick period late. The wider rule serves them within their
        own tick.
-     - ``dr3_flood``
+     - ``dr3``
    * - DR4
      - Two cases. With ENABLE at 0 and entries kept, a new hash or ISN key is
        written and ENABLE is set again, so ACKs for SYN-ACKs sent under the old
@@ -80,7 +80,7 @@ bench run (``+test`` name) or flow run that covers it.
        STATUS.IDLE is 1, and end with PSLVERR otherwise. The next enable
        after such a write clears every tag and wheel word, with ``rx_ready``
        low until done (section 4.1).
-     - ``dr4_reconfig``
+     - ``dr4``
    * - DR5
      - RTO of 16 ticks and a retransmit limit of 5 give an entry 96 ticks of
        life. Ways inserted at ticks 0, 40, 50 and 60 and a SYN at tick 70 gave
@@ -89,7 +89,7 @@ bench run (``+test`` name) or flow run that covers it.
      - medium
      - The age is the insertion order of the bucket's valid ways, compacted
        on every write, so it never wraps (section 3.5).
-     - ``dr5_age_order``
+     - ``dr5``
    * - DR6
      - The top was planned at 16,000 cells. The keyed Toeplitz hash alone is
        about 10,200 cells (32 x (160 AND2 + 159 XOR2)), and the registers the
@@ -140,7 +140,7 @@ bench run (``+test`` name) or flow run that covers it.
        tick finish. STATUS.IDLE includes the sweep register and any held tick.
        Any configuration write marks the copy dirty, so the next enable
        clears the tables (section 4.2).
-     - ``dr4_reconfig``, handshake message model where it applies
+     - ``dr4``, handshake message model where it applies
    * - R2-3
      - ``rst_n`` falls shortly before a ``clk`` edge. The synchronizer's
        output fell at once and reached the synchronous-reset inputs of the

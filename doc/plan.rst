@@ -697,17 +697,18 @@ core_reset           ``rst_n`` alone in mid-traffic, outputs low within 4 cycles
                      counter read, a descriptor and an APB access in the first
                      cycle after the release
 apb_reset            ``presetn`` alone in mid-traffic, registers at reset values,
-                     drain with the old copy, next enable clears the tables, an APB
-                     access in the first cycle after the release
-dr1_single_syn       one SYN in an idle shard, every retransmit and the expiry at
+                     drain with the old copy, next enable clears the tables
+reset_access         a descriptor and an APB access in the first cycle after each
+                     reset ends
+dr1                  one SYN in an idle shard, every retransmit and the expiry at
                      its tick
-dr2_bucket_sweep     four due ways in one bucket and one in another, four
+dr2                  four due ways in one bucket and one in another, four
                      retransmits, four expiries, the other bucket, exact counters
-dr3_flood            one SYN tuple every cycle over several ticks, other entries of
+dr3                  one SYN tuple every cycle over several ticks, other entries of
                      that shard retransmit, overrun counter at 0
-dr4_reconfig         disable under backpressure, key write refused until idle, new
+dr4                  disable under backpressure, key write refused until idle, new
                      keys, old ACKs miss and are counted, new handshakes complete
-dr5_age_order        a bucket filled over more than 64 ticks evicts its oldest entry
+dr5                  a bucket filled over more than 64 ticks evicts its oldest entry
 ===================  ==============================================================
 
 11.2 Other checks
