@@ -47,8 +47,8 @@ module syncache_tb;
   real  half_period_ns;
   logic clk     = 1'b0;
   logic pclk    = 1'b0;
-  logic rst_n   = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n   = 1'b1;
+  logic presetn = 1'b1;
 
   initial begin
     period_ns = 1.0;
@@ -1615,7 +1615,12 @@ module syncache_tb;
       default:        watchdog_cycles = 25000;
     endcase
 
-    // Both resets from time 0, released apart
+    // Both resets asserted before the first edge, released apart. A falling
+    // edge, not a low start, is what clears the synchronizers' first stages
+    // in simulation.
+    #0.1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
     repeat (4) @(posedge pclk);
     presetn <= 1'b1;
     repeat (20) @(posedge clk);
