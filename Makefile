@@ -17,8 +17,8 @@ LEVELS        = syncache_shard syncache
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_RUN   = signoff run -j $(THREADS)
 
-# Mutants join the CI sign-off run once the bench passes: set to ",mutants"
-CI_MUTANTS   ?=
+# Mutants run in CI from the first landing whose bench passes
+CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
         equiv early signoff ci ci-signoff ci-flow ci-equiv ci-early \
