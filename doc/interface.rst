@@ -268,9 +268,8 @@ bucket                                     that of some serial order in which de
 Operations on one wheel slot               Every entry that is due at that slot is found.
 A tick during the handling of the          Held, or dropped and counted when one is held
 previous one                               already (section 4.4).
-Results of one shard                       Leave in the order in which the shard made them
-                                           on each link. Across the two links the order is
-                                           free.
+Results of one shard                       Leave in the order in which the shard made them,
+                                           on each link and across the two links.
 Results of different shards                The order is free. Each link gives its free
                                            cycles to the shards in round-robin order.
 APB access during an APB reset             Not accepted. ``apb_pready`` is 0.
@@ -279,9 +278,8 @@ Configuration writes with traffic in       Refused with PSLVERR (section 5.2).
 flight
 =========================================  ==================================================
 
-A result of one shard can wait behind results of the other link that the
-shard made before it, so a stalled SYN-ACK link can also hold that shard's
-later promotions.
+A result of one shard waits behind the results that the shard made before it,
+so a stalled SYN-ACK link also holds that shard's later promotions.
 
 4.6 Throughput and latency
 --------------------------
@@ -289,7 +287,8 @@ later promotions.
 The design accepts one descriptor per cycle under uniformly hashed traffic
 while both egress links are ready. A descriptor that meets no other traffic
 reaches its egress port, valid, within 16 cycles of its transfer on the parser
-link. ``rx_ready`` is 0 while the design is not active (section 5.3) and when
+link. The latency depends on the shard's column and lies between 11 and 14
+cycles. ``rx_ready`` is 0 while the design is not active (section 5.3) and when
 the shard that the next descriptor needs has no room.
 
 5 Registers

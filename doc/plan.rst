@@ -24,9 +24,9 @@ dispatches it as a request to the shard that the hash selects. The shard looks
 up one bucket of its tables. A SYN takes a free way or evicts the oldest, and
 its SYN-ACK request leaves at once. An ACK that matches its entry promotes it
 to the connection table. Ticks of a timer wheel sweep the due buckets, and each
-due entry is retransmitted or expires. The results travel to the east end of
-the die, where they are merged onto the promotion link and the SYN-ACK link.
-Configuration and counters are reached through APB.
+due entry is retransmitted or expires. The results are merged in the spine
+between the two rows of shards and carried east to the promotion link and the
+SYN-ACK link. Configuration and counters are reached through APB.
 
 Ports, formats, functions, registers, resets and ordering rules are given in
 the Asyut-SYNC interface document and are not repeated here.
@@ -88,10 +88,13 @@ Ingress                  ingress register and skid register
 Hash                     Toeplitz hash of the ingress descriptor in one cycle
 Dispatcher               shard select from H[2:0], 8 request credits per shard
 Request station          one register stage on the way to columns 2 and 3
-Result station           one register stage on the way from columns 0 and 1
+Result stations          one register stage on the way from columns 0 and 3
 Merge buffers            two entries per shard, 2 result credits per shard
 Arbiters                 one round-robin arbiter per egress link
-Egress registers         one per link, driving the port
+Link registers           one per egress link, with a spare entry
+Output buffers           output register and skid entry per link, at the port
+Middle registers         tick, clear, configuration, status and events
+Column pair registers    the same for two columns, and their request credits
 APB completer            register file, write refusal, counter read requests
 Configuration copy       core copy of the configuration and dirty flag
 Counters                 ten 32-bit event counters in the core domain
@@ -110,26 +113,53 @@ ANDed with one key bit. This is about 10,200 two-input cells
 from the core's copy of the configuration and is static while traffic flows.
 
 The dispatcher drives one request bus (``req_data``, 308 bits) along the spine
-with one valid bit per shard. Every shard reaches the top's registers through
-exactly one station, so every shard has the same latency. The request station
-regenerates the bus for columns 2 and 3, and the result station registers the
-result buses of columns 0 and 1. Both stations sit at the spine's midpoint, and
-each shard's credits pass the same station as its data. Signals for all eight
-shards (tick, clear and the shards' configuration) are driven from registers
-placed near the midpoint, and the shards' reset from one register per column,
-so that no wire from the top's registers to a shard pin is longer than those
-of the stations.
+with one valid bit per shard. The request station regenerates the bus for
+columns 2 and 3. The merge sits in the spine, so the result stations register
+the result buses of the far columns 0 and 3, and columns 1 and 2 connect to
+their merge buffers directly. Every shard thus passes one or two stations,
+and its latency depends on its column (section 2.2). Each shard's credits pass
+the same station as its data.
 
 Each merge buffer is a two-entry queue in the order in which its shard made its
 results. Its head is offered to the arbiter of the head's link (kind 0 to the
-SYN-ACK link, kind 1 to the promotion link), so a shard's results keep their
-order across both links. Each arbiter grants in round-robin order among the
-heads of its kind and works from registered state alone. The ready inputs
-arrive 450 ps (promotion) and 550 ps (SYN-ACK) into the cycle, so they only
-enable the egress register, the pop of the granted head and its credit.
+SYN-ACK link, kind 1 to the promotion link). Each arbiter grants in round-robin
+order among the heads of its kind and works from registered state alone. A
+grant moves the head into the link register beside the arbiter, which drives
+the wires to the output buffer at the east end of the die, about 600 um away.
+
+The output buffer holds two entries. The output register drives the port from
+its flops, and the skid entry takes the record that arrives while the port
+holds the output register. The ready inputs arrive 450 ps (promotion) and
+550 ps (SYN-ACK) into the cycle, so they only select what the two entries load
+and set their valid bits. The output buffer offers room to the link register
+while its skid entry is empty, and the link register offers room to the
+arbiter while its own spare entry is empty. Both flags come from flops, so no
+ready input reaches the arbiter, and each link carries one record a cycle
+while its port is ready.
+
+A shard's results must also keep their order across the two links. Each merge
+buffer counts the results of its shard that have been granted but have not
+yet left at their port, and it offers its head only while that count is 0 or
+the earlier results are on the head's own link. Each port transfer returns its
+shard number to the merge buffers through one register at each end of the
+wire, so the count falls two cycles after the transfer. A shard whose results
+change link therefore waits about five cycles for the earlier ones to leave.
+
+Tick, ``cfg_clear`` and the shards' configuration (``cfg_isn_key``,
+``cfg_rto``, ``cfg_retx_limit``) leave the core through a register in the
+middle of the spine and a register of each column pair, so every shard gets a
+tick in the same cycle. Pair 0 serves columns 0 and 1 from the channel between
+them, pair 1 columns 2 and 3. ``status_ready``, ``status_idle``, the event
+pulses and the request credits come back through the same pair registers, and
+all but the credits of pair 0 through the middle registers as well. The
+configuration is static while the core is idle, but it is registered like the
+rest, so that no path needs an exception. The shards' reset comes from one
+register per column.
 
 The counters add the shards' event pulses (``evt_``) and the ingress's SYN and
-ACK counts each cycle. A counter read raises a request level into the core,
+ACK counts each cycle. Each column pair sums an event over its four shards into
+three bits before its register, and the counters register both sums again
+before adding them. A counter read raises a request level into the core,
 which copies the counter into a holding register and raises an acknowledge
 level. The completer returns the held value when the acknowledge arrives and
 then drops the request. A new request starts only once the acknowledge has
@@ -148,24 +178,26 @@ is counted from the transfer on the parser link. A shard issues only on its
 even edges, so the issue edge is the first or the second after its input
 register, which gives two values for the later stages.
 
-==============================  ================  ================
-Register                        Columns 0 and 1   Columns 2 and 3
-==============================  ================  ================
-Ingress (transfer)              0                 0
-Hash                            1                 1
-Dispatch                        2                 2
-Request station                                   3
-Shard input                     3                 4
-Issue (SRAM read)               4 or 5            5 or 6
-S1, S2, S3                      5 to 7 or 6 to 8  6 to 8 or 7 to 9
-Shard output                    8 or 9            9 or 10
-Result station                  9 or 10
-Merge buffer                    10 or 11          10 or 11
-Egress, valid at the port       11 or 12          11 or 12
-==============================  ================  ================
+==========================  ========  ========  ========  ========
+Register                    Column 0  Column 1  Column 2  Column 3
+==========================  ========  ========  ========  ========
+Ingress (transfer)          0         0         0         0
+Hash                        1         1         1         1
+Dispatch                    2         2         2         2
+Request station                                 3         3
+Shard input                 3         3         4         4
+Issue (SRAM read)           4 or 5    4 or 5    5 or 6    5 or 6
+S3, result registered       7 or 8    7 or 8    8 or 9    8 or 9
+Shard output                8 or 9    8 or 9    9 or 10   9 or 10
+Result station              9 or 10                       10 or 11
+Merge buffer                10 or 11  9 or 10   10 or 11  11 or 12
+Link register               11 or 12  10 or 11  11 or 12  12 or 13
+Output register, valid      12 or 13  11 or 12  12 or 13  13 or 14
+==========================  ========  ========  ========  ========
 
-The uncontended latency is 11 or 12 cycles in every shard, four cycles inside
-the specification's bound of 16.
+The uncontended latency is 11 or 12 cycles in column 1, 12 or 13 in columns 0
+and 2, and 13 or 14 in column 3, at least two cycles inside the
+specification's bound of 16.
 
 2.3 Credit loops
 ----------------
@@ -173,20 +205,21 @@ the specification's bound of 16.
 The top holds 8 request credits for each shard, one per request queue entry. A
 credit is taken at dispatch and returns when the request issues in the shard.
 The loop runs through dispatch, the station, the shard's input register and
-issue, and back through the shard's credit register and the station to the
-dispatcher, about six cycles in columns 2 and 3 and four in columns 0 and 1. A
-shard issues at most one request every two cycles, so three credits cover the
-loop at that rate, and the other five absorb bursts. Under uniform hashing a
-shard receives one request in eight cycles on average, and its credits run out
-only in a rare burst of about eight requests to it within a dozen cycles.
+issue, and back through the shard's credit register, the column pair register
+and the station to the dispatcher, four or five cycles in columns 0 and 1 and
+six or seven in columns 2 and 3. A shard issues at most one request every two
+cycles, so four credits cover the loop at that rate, and the other four absorb
+bursts. Under uniform hashing a shard receives one request in eight cycles on
+average, and its credits run out only in a rare burst of about eight requests
+to it within a dozen cycles.
 
 Each shard holds 2 result credits, one per merge buffer entry. A credit is
 taken when a result enters the shard's output register and returns when the
-entry leaves the merge buffer for an egress register. The loop is about six
-cycles in columns 0 and 1 (output, station, merge buffer, egress, credit back
-through the station and the shard's input register) and four in columns 2 and
-3. Two credits allow one result every three cycles in the worst column. Under
-uniform traffic a shard makes one result per eight cycles for
+entry leaves the merge buffer for a link register. The loop is about six
+cycles in columns 0 and 3 (output, station, merge buffer, link register,
+credit back through the station and the shard's input register) and four in
+columns 1 and 2. Two credits allow one result every three cycles in the worst
+column. Under uniform traffic a shard makes one result per eight cycles for
 requests, plus its retransmits (section 2.4), so two credits sustain the rate.
 A single credit would allow only one result in five or six cycles, and the
 queueing that follows would stall the parser link.
@@ -385,10 +418,24 @@ Clearing ENABLE stops ``rx_ready``, stops new ticks, and lets operations in
 flight, the current sweep and a held tick finish. Entries are kept. STATUS.IDLE
 rises only when the ingress, the hash and dispatch stages, the stations, every
 shard's request queue, pipeline, sweep register, held tick and result queue,
-the merge buffers and the egress registers are all empty. A key change
-therefore cannot alter the ISN of an entry that is retransmitted later, because
-any configuration write sets the dirty flag and the next enable clears the
-tables.
+the merge buffers, the link registers and the output buffers are all empty. A
+key change therefore cannot alter the ISN of an entry that is retransmitted
+later, because any configuration write sets the dirty flag and the next enable
+clears the tables.
+
+The sequencer sees the shards' status late, so it accounts for work that the
+status does not show yet. ``status_idle`` and ``status_ready`` reach it through
+the column pair and middle registers, and a tick, a clear or a request reaches
+a shard two cycles after the sequencer sees it. The status therefore shows a
+tick seven cycles after the tick, a request at most five cycles after its
+dispatch, and a clear six cycles after it starts. A quiet count of six cycles,
+restarted by each of them, holds IDLE low and keeps the sequencer waiting for
+``status_ready`` until the status is current. The stations, merge buffers, link
+registers and output buffers report through one register in the middle of
+the spine, all with the same delay, so a record that moves between them at one
+edge never shows as gone. A shard's last result reaches a station or a merge
+buffer one cycle before the shard's status can show it idle. The dispatcher's
+request credit counts also keep IDLE low until every credit has come back.
 
 4.3 Reset of one domain
 -----------------------
@@ -487,10 +534,11 @@ routes up to M6.
 
 The die holds two rows of four shards with 12 um channels between the columns
 and a spine about 120 um high between the rows. The spine carries the request
-bus, the result buses and both stations at its midpoint. The ingress, hash,
-APB completer and dispatcher sit at its west end, and the merge buffers,
-arbiters and egress registers in an east zone about 60 um wide. The die's
-width and height are the sums below.
+bus, the result buses, the stations and the merge. The ingress, hash, APB
+completer, control and dispatcher sit at its west end. The merge buffers,
+arbiters and link registers sit in the spine between column 1 and column 3,
+and the output buffers in an east zone about 60 um wide beside the egress
+pins. The die's width and height are the sums below.
 
 =============================  ==========  =============================  ==========
 Width                          um          Height                         um
@@ -509,13 +557,22 @@ The die is about 1,180 x 395 um, and it follows the measured shard outline. The
 blockage and by routing blockages on every signal layer, so that it holds no
 cell and no signal wire. Supply stripes may cross it.
 
-The spine is the top's main routing channel. At its east end it carries the
-eight result buses (8 x 291 wires) and their credits, about 2,340 wires,
-against 2,500 M4 tracks and 1,875 M6 tracks in 120 um, which is a little over
-half of the horizontal tracks. The top routes up to M7 and keeps M8 and M9 for
-power. The longest wire from a top register to a shard pin runs from a station
-or from the dispatcher to the far side of its shard column, about 560 um along
-the spine.
+The spine is the top's main routing channel, with 2,500 M4 tracks and 1,875
+M6 tracks in 120 um, of which about 3,100 are usable for horizontal wires.
+Each result bus runs only from its shard or station to the merge, so no cut
+carries all eight. East of the merge the spine carries the two link buses
+(2 x 292 wires) beside the request bus of columns 2 and 3 (312 wires). The
+busiest cut lies just beside the merge, where the result buses of four shards
+(4 x 291 wires) run beside the request bus, about 1,500 wires. The top routes
+up to M7 and keeps M8 and M9 for power.
+
+Only the output buffers are held to a zone. The merge is left to placement
+within the spine, since its link registers reach the output buffers in one
+cycle from anywhere east of the middle of the spine. The column pair registers
+and the result stations belong in the channels beside their columns: pair 0
+and the station of column 0 between columns 0 and 1, pair 1 and the station of
+column 3 between columns 2 and 3. No one-cycle wire from a top register then
+runs more than about 600 um, which costs about 600 ps with repeaters.
 
 5.4 Pins
 --------
@@ -637,17 +694,18 @@ clear pins of their synchronizers.
 =======
 
 The top was first estimated at 16,000 cells. The hash alone is about 10,200
-cells, and the registers of section 2.1 are about 8,400 flip-flops, of which
-4,656 are the merge buffers (8 x 2 x 291), so the top is planned at about
-24,000 cells. A one-entry landing register per shard would save most of the
+cells, and the registers of section 2.1 are about 11,200 flip-flops, of which
+4,656 are the merge buffers (8 x 2 x 291) and 2,336 the link registers and
+output buffers (2 links x 4 entries x 292), so the top is planned at about
+36,000 cells. A one-entry landing register per shard would save most of the
 merge buffers, but it would leave one result credit per shard (section 2.3).
 
 ============================  ================  ==========================================
 Level                         Planned cells     First synthesis
 ============================  ================  ==========================================
 ``syncache_shard``, each      24,000            to be measured at the first synthesis
-``syncache``, own logic       24,000            to be measured at the first synthesis
-Design                        216,000           to be measured at the first synthesis
+``syncache``, own logic       36,000            to be measured at the first synthesis
+Design                        228,000           to be measured at the first synthesis
 SRAMs                         80                80 at ``WAYS`` = 4
 ============================  ================  ==========================================
 
@@ -688,8 +746,8 @@ workload             complete handshakes with uniformly hashed tuples, both link
                      ready, prints ``FIGURE rx_per_kcycle`` (at least 1,000) and
                      gives the activity for power
 latency              isolated SYNs and ACKs to every shard with ticks stopped,
-                     prints ``FIGURE latency_cycles`` (at most 16, 11 or 12
-                     expected)
+                     prints ``FIGURE latency_cycles`` (at most 16, 11 to 14
+                     expected by column, section 2.2)
 backpressure         random ready on both egress links, nothing lost, duplicated
                      or reordered within a shard
 core_reset           ``rst_n`` alone in mid-traffic, outputs low within 4 cycles,

@@ -28,9 +28,12 @@ set macro_halo_y         1.08
 set keepout_size         50.0
 set keepout_pin_gap      2.0
 
-# Registers held to the east zone
+# Only each link's output buffer is held to the east zone, beside its pins.
+# Its arbiter and link register stay free and settle beside the merge
+# buffers in the spine, whose result buses would overflow the spine if they
+# were drawn into the zone.
 set zone_patterns {
-    east {^u_(promo|synack)_egress\.}
+    east {^u_(promo|synack)_egress\.(u_)?(output|skid)_}
 }
 
 # Taps

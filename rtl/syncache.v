@@ -115,9 +115,10 @@ wire [5:0]   rto;
 wire [2:0]   retx_limit;
 wire [191:1] hash_key;
 wire [63:0]  isn_key;
-wire [7:0]   shard_ready;
-wire [7:0]   shard_idle;
+wire         shards_ready;
+wire         shards_idle;
 wire         pipeline_empty;
+wire         dispatched;
 wire         tick;
 wire         accept;
 wire         clear;
@@ -138,9 +139,10 @@ syncache_control u_control (
     .retx_limit     (retx_limit),
     .hash_key       (hash_key),
     .isn_key        (isn_key),
-    .shard_ready    (shard_ready),
-    .shard_idle     (shard_idle),
+    .shards_ready   (shards_ready),
+    .shards_idle    (shards_idle),
     .pipeline_empty (pipeline_empty),
+    .dispatched     (dispatched),
     .tick           (tick),
     .accept         (accept),
     .active         (core_active),
@@ -162,7 +164,8 @@ syncache_tick_generator u_tick_generator (
 
 wire        syn_accepted;
 wire        ack_accepted;
-wire [63:0] shard_events;
+wire [23:0] west_events;
+wire [23:0] east_events;
 
 syncache_counters u_counters (
     .clk          (clk),
@@ -170,7 +173,8 @@ syncache_counters u_counters (
     .scan_en      (scan_en),
     .syn_accepted (syn_accepted),
     .ack_accepted (ack_accepted),
-    .shard_events (shard_events),
+    .west_events  (west_events),
+    .east_events  (east_events),
     .request      (counter_request),
     .index        (counter_index),
     .acknowledge  (counter_acknowledge),
@@ -232,14 +236,16 @@ syncache_hash u_hash (
 // Dispatch and request station
 // ===========================================================================
 
-wire [7:0]   shard_req_credit;
+wire [7:0]   column_req_credit;
 wire [3:0]   station_credit;
 wire [7:0]   dispatch_req_valid;
 wire [307:0] dispatch_req_data;
 wire         dispatch_empty;
 
-// Columns 2 and 3 return their credits through the station
-wire [7:0] credit_return = {station_credit[3:2], shard_req_credit[5:4], station_credit[1:0], shard_req_credit[1:0]};
+// Columns 2 and 3 return their credits through the station as well
+wire [7:0] credit_return = {station_credit[3:2], column_req_credit[5:4], station_credit[1:0], column_req_credit[1:0]};
+
+assign dispatched = |dispatch_req_valid;
 
 syncache_dispatch u_dispatch (
     .clk           (clk),
@@ -267,10 +273,121 @@ syncache_request_station u_request_station (
     .in_data    (dispatch_req_data),
     .out_valid  (station_req_valid),
     .out_data   (station_req_data),
-    .credit_in  ({shard_req_credit[7:6], shard_req_credit[3:2]}),
+    .credit_in  ({column_req_credit[7:6], column_req_credit[3:2]}),
     .credit_out (station_credit),
     .empty      (station_empty)
 );
+
+// ===========================================================================
+// Middle of the spine
+// ===========================================================================
+
+// Tick, clear and the shards' configuration pass one register here and one
+// in each column pair, so that every column gets its tick in the same
+// cycle. Status and the east half's events come back the same way. The
+// configuration is static while the core is idle, but it is registered like
+// the rest so that no path needs an exception.
+wire [1:0]  pair_ready;
+wire [1:0]  pair_idle;
+wire [47:0] pair_events;
+
+reg        middle_tick;
+reg        middle_clear;
+reg [63:0] middle_isn_key;
+reg [5:0]  middle_rto;
+reg [2:0]  middle_retx_limit;
+reg        middle_ready;
+reg        middle_idle;
+reg [23:0] middle_events;
+
+always @(posedge clk) begin
+    middle_tick       <= tick;
+    middle_clear      <= clear;
+    middle_isn_key    <= isn_key;
+    middle_rto        <= rto;
+    middle_retx_limit <= retx_limit;
+    middle_ready      <= &pair_ready;
+    middle_idle       <= &pair_idle;
+    middle_events     <= pair_events[47:24];
+end
+
+assign shards_ready = middle_ready;
+assign shards_idle  = middle_idle;
+assign west_events  = pair_events[23:0];
+assign east_events  = middle_events;
+
+// ===========================================================================
+// Column pairs
+// ===========================================================================
+
+// Pair p serves columns 2p and 2p+1, that is u_shard(2p), u_shard(2p+1),
+// u_shard(2p+4) and u_shard(2p+5), from the spine between those columns.
+// Each event is summed over the four shards before its register.
+wire [1:0]   pair_tick;
+wire [1:0]   pair_clear;
+wire [127:0] pair_isn_key;
+wire [11:0]  pair_rto;
+wire [5:0]   pair_retx_limit;
+wire [7:0]   shard_ready;
+wire [7:0]   shard_idle;
+wire [63:0]  shard_events;
+wire [7:0]   shard_req_credit;
+
+genvar pair;
+genvar kind;
+generate
+    for (pair = 0; pair < 2; pair = pair + 1) begin : column_pair
+        wire [3:0]  member_ready  = {shard_ready[2*pair+5], shard_ready[2*pair+4],
+                                     shard_ready[2*pair+1], shard_ready[2*pair]};
+        wire [3:0]  member_idle   = {shard_idle[2*pair+5], shard_idle[2*pair+4],
+                                     shard_idle[2*pair+1], shard_idle[2*pair]};
+        wire [3:0]  member_credit = {shard_req_credit[2*pair+5], shard_req_credit[2*pair+4],
+                                     shard_req_credit[2*pair+1], shard_req_credit[2*pair]};
+        wire [23:0] event_sum;
+
+        for (kind = 0; kind < 8; kind = kind + 1) begin : event_kind
+            assign event_sum[3*kind +: 3] = {2'd0, shard_events[8*(2*pair)+kind]}
+                                          + {2'd0, shard_events[8*(2*pair+1)+kind]}
+                                          + {2'd0, shard_events[8*(2*pair+4)+kind]}
+                                          + {2'd0, shard_events[8*(2*pair+5)+kind]};
+        end
+
+        reg        shard_tick;
+        reg        shard_clear;
+        reg [63:0] shard_isn_key;
+        reg [5:0]  shard_rto;
+        reg [2:0]  shard_retx_limit;
+        reg        status_ready;
+        reg        status_idle;
+        reg [23:0] event_counts;
+        reg [3:0]  req_credits;
+
+        always @(posedge clk) begin
+            shard_tick       <= middle_tick;
+            shard_clear      <= middle_clear;
+            shard_isn_key    <= middle_isn_key;
+            shard_rto        <= middle_rto;
+            shard_retx_limit <= middle_retx_limit;
+            status_ready     <= &member_ready;
+            status_idle      <= &member_idle;
+            event_counts     <= event_sum;
+            req_credits      <= member_credit;
+        end
+
+        assign pair_tick[pair]                = shard_tick;
+        assign pair_clear[pair]               = shard_clear;
+        assign pair_isn_key[64*pair +: 64]    = shard_isn_key;
+        assign pair_rto[6*pair +: 6]          = shard_rto;
+        assign pair_retx_limit[3*pair +: 3]   = shard_retx_limit;
+        assign pair_ready[pair]               = status_ready;
+        assign pair_idle[pair]                = status_idle;
+        assign pair_events[24*pair +: 24]     = event_counts;
+        assign column_req_credit[2*pair]      = req_credits[0];
+        assign column_req_credit[2*pair+1]    = req_credits[1];
+        assign column_req_credit[2*pair+4]    = req_credits[2];
+        assign column_req_credit[2*pair+5]    = req_credits[3];
+    end
+endgenerate
 
 // ===========================================================================
 // Shards
@@ -279,24 +396,24 @@ syncache_request_station u_request_station (
 wire [7:0]    shard_res_valid;
 wire [2319:0] shard_res_data;
 wire [7:0]    merge_credit;
-wire [3:0]    near_credit;
+wire [3:0]    far_credit;
 wire [31:0]   shard_scan_out;
 wire [7:0]    chain_in = scan_in[7:0] & {8{scan_mode}};
 
 syncache_shard u_shard0 (
     .clk            (clk),
     .rst_n          (shard_rst_n[0]),
-    .tick           (tick),
+    .tick           (pair_tick[0]),
     .req_valid      (dispatch_req_valid[0]),
     .req_data       (dispatch_req_data),
     .req_credit     (shard_req_credit[0]),
     .res_valid      (shard_res_valid[0]),
     .res_data       (shard_res_data[289:0]),
-    .res_credit     (near_credit[0]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (far_credit[0]),
+    .cfg_isn_key    (pair_isn_key[63:0]),
+    .cfg_rto        (pair_rto[5:0]),
+    .cfg_retx_limit (pair_retx_limit[2:0]),
+    .cfg_clear      (pair_clear[0]),
     .status_ready   (shard_ready[0]),
     .status_idle    (shard_idle[0]),
     .evt_insert     (shard_events[0]),
@@ -316,17 +433,17 @@ syncache_shard u_shard0 (
 syncache_shard u_shard1 (
     .clk            (clk),
     .rst_n          (shard_rst_n[1]),
-    .tick           (tick),
+    .tick           (pair_tick[0]),
     .req_valid      (dispatch_req_valid[1]),
     .req_data       (dispatch_req_data),
     .req_credit     (shard_req_credit[1]),
     .res_valid      (shard_res_valid[1]),
     .res_data       (shard_res_data[579:290]),
-    .res_credit     (near_credit[1]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (merge_credit[1]),
+    .cfg_isn_key    (pair_isn_key[63:0]),
+    .cfg_rto        (pair_rto[5:0]),
+    .cfg_retx_limit (pair_retx_limit[2:0]),
+    .cfg_clear      (pair_clear[0]),
     .status_ready   (shard_ready[1]),
     .status_idle    (shard_idle[1]),
     .evt_insert     (shard_events[8]),
@@ -346,17 +463,17 @@ syncache_shard u_shard1 (
 syncache_shard u_shard2 (
     .clk            (clk),
     .rst_n          (shard_rst_n[2]),
-    .tick           (tick),
+    .tick           (pair_tick[1]),
     .req_valid      (station_req_valid[0]),
     .req_data       (station_req_data),
     .req_credit     (shard_req_credit[2]),
     .res_valid      (shard_res_valid[2]),
     .res_data       (shard_res_data[869:580]),
     .res_credit     (merge_credit[2]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .cfg_isn_key    (pair_isn_key[127:64]),
+    .cfg_rto        (pair_rto[11:6]),
+    .cfg_retx_limit (pair_retx_limit[5:3]),
+    .cfg_clear      (pair_clear[1]),
     .status_ready   (shard_ready[2]),
     .status_idle    (shard_idle[2]),
     .evt_insert     (shard_events[16]),
@@ -376,17 +493,17 @@ syncache_shard u_shard2 (
 syncache_shard u_shard3 (
     .clk            (clk),
     .rst_n          (shard_rst_n[3]),
-    .tick           (tick),
+    .tick           (pair_tick[1]),
     .req_valid      (station_req_valid[1]),
     .req_data       (station_req_data),
     .req_credit     (shard_req_credit[3]),
     .res_valid      (shard_res_valid[3]),
     .res_data       (shard_res_data[1159:870]),
-    .res_credit     (merge_credit[3]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (far_credit[1]),
+    .cfg_isn_key    (pair_isn_key[127:64]),
+    .cfg_rto        (pair_rto[11:6]),
+    .cfg_retx_limit (pair_retx_limit[5:3]),
+    .cfg_clear      (pair_clear[1]),
     .status_ready   (shard_ready[3]),
     .status_idle    (shard_idle[3]),
     .evt_insert     (shard_events[24]),
@@ -406,17 +523,17 @@ syncache_shard u_shard3 (
 syncache_shard u_shard4 (
     .clk            (clk),
     .rst_n          (shard_rst_n[0]),
-    .tick           (tick),
+    .tick           (pair_tick[0]),
     .req_valid      (dispatch_req_valid[4]),
     .req_data       (dispatch_req_data),
     .req_credit     (shard_req_credit[4]),
     .res_valid      (shard_res_valid[4]),
     .res_data       (shard_res_data[1449:1160]),
-    .res_credit     (near_credit[2]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (far_credit[2]),
+    .cfg_isn_key    (pair_isn_key[63:0]),
+    .cfg_rto        (pair_rto[5:0]),
+    .cfg_retx_limit (pair_retx_limit[2:0]),
+    .cfg_clear      (pair_clear[0]),
     .status_ready   (shard_ready[4]),
     .status_idle    (shard_idle[4]),
     .evt_insert     (shard_events[32]),
@@ -436,17 +553,17 @@ syncache_shard u_shard4 (
 syncache_shard u_shard5 (
     .clk            (clk),
     .rst_n          (shard_rst_n[1]),
-    .tick           (tick),
+    .tick           (pair_tick[0]),
     .req_valid      (dispatch_req_valid[5]),
     .req_data       (dispatch_req_data),
     .req_credit     (shard_req_credit[5]),
     .res_valid      (shard_res_valid[5]),
     .res_data       (shard_res_data[1739:1450]),
-    .res_credit     (near_credit[3]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (merge_credit[5]),
+    .cfg_isn_key    (pair_isn_key[63:0]),
+    .cfg_rto        (pair_rto[5:0]),
+    .cfg_retx_limit (pair_retx_limit[2:0]),
+    .cfg_clear      (pair_clear[0]),
     .status_ready   (shard_ready[5]),
     .status_idle    (shard_idle[5]),
     .evt_insert     (shard_events[40]),
@@ -466,17 +583,17 @@ syncache_shard u_shard5 (
 syncache_shard u_shard6 (
     .clk            (clk),
     .rst_n          (shard_rst_n[2]),
-    .tick           (tick),
+    .tick           (pair_tick[1]),
     .req_valid      (station_req_valid[2]),
     .req_data       (station_req_data),
     .req_credit     (shard_req_credit[6]),
     .res_valid      (shard_res_valid[6]),
     .res_data       (shard_res_data[2029:1740]),
     .res_credit     (merge_credit[6]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .cfg_isn_key    (pair_isn_key[127:64]),
+    .cfg_rto        (pair_rto[11:6]),
+    .cfg_retx_limit (pair_retx_limit[5:3]),
+    .cfg_clear      (pair_clear[1]),
     .status_ready   (shard_ready[6]),
     .status_idle    (shard_idle[6]),
     .evt_insert     (shard_events[48]),
@@ -496,17 +613,17 @@ syncache_shard u_shard6 (
 syncache_shard u_shard7 (
     .clk            (clk),
     .rst_n          (shard_rst_n[3]),
-    .tick           (tick),
+    .tick           (pair_tick[1]),
     .req_valid      (station_req_valid[3]),
     .req_data       (station_req_data),
     .req_credit     (shard_req_credit[7]),
     .res_valid      (shard_res_valid[7]),
     .res_data       (shard_res_data[2319:2030]),
-    .res_credit     (merge_credit[7]),
-    .cfg_isn_key    (isn_key),
-    .cfg_rto        (rto),
-    .cfg_retx_limit (retx_limit),
-    .cfg_clear      (clear),
+    .res_credit     (far_credit[3]),
+    .cfg_isn_key    (pair_isn_key[127:64]),
+    .cfg_rto        (pair_rto[11:6]),
+    .cfg_retx_limit (pair_retx_limit[5:3]),
+    .cfg_clear      (pair_clear[1]),
     .status_ready   (shard_ready[7]),
     .status_idle    (shard_idle[7]),
     .evt_insert     (shard_events[56]),
@@ -527,9 +644,11 @@ syncache_shard u_shard7 (
 // Result stations
 // ===========================================================================
 
-// Columns 0 and 1 reach the merge through a station
-wire [3:0]    near_res_valid;
-wire [1159:0] near_res_data;
+// The merge sits in the middle of the spine, so the far columns 0 and 3
+// reach it through a station and columns 1 and 2 directly. Index i of the
+// far buses serves u_shard0, u_shard3, u_shard4 and u_shard7 in that order.
+wire [3:0]    far_res_valid;
+wire [1159:0] far_res_data;
 
 syncache_result_station u_result_station0 (
     .clk        (clk),
@@ -537,22 +656,22 @@ syncache_result_station u_result_station0 (
     .scan_en    (scan_en),
     .in_valid   (shard_res_valid[0]),
     .in_data    (shard_res_data[289:0]),
-    .out_valid  (near_res_valid[0]),
-    .out_data   (near_res_data[289:0]),
+    .out_valid  (far_res_valid[0]),
+    .out_data   (far_res_data[289:0]),
     .credit_in  (merge_credit[0]),
-    .credit_out (near_credit[0])
+    .credit_out (far_credit[0])
 );
 
-syncache_result_station u_result_station1 (
+syncache_result_station u_result_station3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (shard_res_valid[1]),
-    .in_data    (shard_res_data[579:290]),
-    .out_valid  (near_res_valid[1]),
-    .out_data   (near_res_data[579:290]),
-    .credit_in  (merge_credit[1]),
-    .credit_out (near_credit[1])
+    .in_valid   (shard_res_valid[3]),
+    .in_data    (shard_res_data[1159:870]),
+    .out_valid  (far_res_valid[1]),
+    .out_data   (far_res_data[579:290]),
+    .credit_in  (merge_credit[3]),
+    .credit_out (far_credit[1])
 );
 
 syncache_result_station u_result_station4 (
@@ -561,22 +680,22 @@ syncache_result_station u_result_station4 (
     .scan_en    (scan_en),
     .in_valid   (shard_res_valid[4]),
     .in_data    (shard_res_data[1449:1160]),
-    .out_valid  (near_res_valid[2]),
-    .out_data   (near_res_data[869:580]),
+    .out_valid  (far_res_valid[2]),
+    .out_data   (far_res_data[869:580]),
     .credit_in  (merge_credit[4]),
-    .credit_out (near_credit[2])
+    .credit_out (far_credit[2])
 );
 
-syncache_result_station u_result_station5 (
+syncache_result_station u_result_station7 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (shard_res_valid[5]),
-    .in_data    (shard_res_data[1739:1450]),
-    .out_valid  (near_res_valid[3]),
-    .out_data   (near_res_data[1159:870]),
-    .credit_in  (merge_credit[5]),
-    .credit_out (near_credit[3])
+    .in_valid   (shard_res_valid[7]),
+    .in_data    (shard_res_data[2319:2030]),
+    .out_valid  (far_res_valid[3]),
+    .out_data   (far_res_data[1159:870]),
+    .credit_in  (merge_credit[7]),
+    .credit_out (far_credit[3])
 );
 
 // ===========================================================================
@@ -588,18 +707,20 @@ wire [7:0]    head_valid;
 wire [7:0]    head_kind;
 wire [2319:0] head_data;
 wire [7:0]    head_pop;
+wire [7:0]    head_sent;
 wire [7:0]    merge_empty;
 
 syncache_merge_buffer u_merge_buffer0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (near_res_valid[0]),
-    .in_data    (near_res_data[289:0]),
+    .in_valid   (far_res_valid[0]),
+    .in_data    (far_res_data[289:0]),
     .head_valid (head_valid[0]),
     .head_kind  (head_kind[0]),
     .head_data  (head_data[289:0]),
     .pop        (head_pop[0]),
+    .sent       (head_sent[0]),
     .credit     (merge_credit[0]),
     .empty      (merge_empty[0])
 );
@@ -608,12 +729,13 @@ syncache_merge_buffer u_merge_buffer1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (near_res_valid[1]),
-    .in_data    (near_res_data[579:290]),
+    .in_valid   (shard_res_valid[1]),
+    .in_data    (shard_res_data[579:290]),
     .head_valid (head_valid[1]),
     .head_kind  (head_kind[1]),
     .head_data  (head_data[579:290]),
     .pop        (head_pop[1]),
+    .sent       (head_sent[1]),
     .credit     (merge_credit[1]),
     .empty      (merge_empty[1])
 );
@@ -628,6 +750,7 @@ syncache_merge_buffer u_merge_buffer2 (
     .head_kind  (head_kind[2]),
     .head_data  (head_data[869:580]),
     .pop        (head_pop[2]),
+    .sent       (head_sent[2]),
     .credit     (merge_credit[2]),
     .empty      (merge_empty[2])
 );
@@ -636,12 +759,13 @@ syncache_merge_buffer u_merge_buffer3 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (shard_res_valid[3]),
-    .in_data    (shard_res_data[1159:870]),
+    .in_valid   (far_res_valid[1]),
+    .in_data    (far_res_data[579:290]),
     .head_valid (head_valid[3]),
     .head_kind  (head_kind[3]),
     .head_data  (head_data[1159:870]),
     .pop        (head_pop[3]),
+    .sent       (head_sent[3]),
     .credit     (merge_credit[3]),
     .empty      (merge_empty[3])
 );
@@ -650,12 +774,13 @@ syncache_merge_buffer u_merge_buffer4 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (near_res_valid[2]),
-    .in_data    (near_res_data[869:580]),
+    .in_valid   (far_res_valid[2]),
+    .in_data    (far_res_data[869:580]),
     .head_valid (head_valid[4]),
     .head_kind  (head_kind[4]),
     .head_data  (head_data[1449:1160]),
     .pop        (head_pop[4]),
+    .sent       (head_sent[4]),
     .credit     (merge_credit[4]),
     .empty      (merge_empty[4])
 );
@@ -664,12 +789,13 @@ syncache_merge_buffer u_merge_buffer5 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (near_res_valid[3]),
-    .in_data    (near_res_data[1159:870]),
+    .in_valid   (shard_res_valid[5]),
+    .in_data    (shard_res_data[1739:1450]),
     .head_valid (head_valid[5]),
     .head_kind  (head_kind[5]),
     .head_data  (head_data[1739:1450]),
     .pop        (head_pop[5]),
+    .sent       (head_sent[5]),
     .credit     (merge_credit[5]),
     .empty      (merge_empty[5])
 );
@@ -684,6 +810,7 @@ syncache_merge_buffer u_merge_buffer6 (
     .head_kind  (head_kind[6]),
     .head_data  (head_data[2029:1740]),
     .pop        (head_pop[6]),
+    .sent       (head_sent[6]),
     .credit     (merge_credit[6]),
     .empty      (merge_empty[6])
 );
@@ -692,24 +819,28 @@ syncache_merge_buffer u_merge_buffer7 (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
-    .in_valid   (shard_res_valid[7]),
-    .in_data    (shard_res_data[2319:2030]),
+    .in_valid   (far_res_valid[3]),
+    .in_data    (far_res_data[1159:870]),
     .head_valid (head_valid[7]),
     .head_kind  (head_kind[7]),
     .head_data  (head_data[2319:2030]),
     .pop        (head_pop[7]),
+    .sent       (head_sent[7]),
     .credit     (merge_credit[7]),
     .empty      (merge_empty[7])
 );
 
 wire [7:0]   promo_pop;
 wire [7:0]   synack_pop;
+wire [7:0]   promo_sent;
+wire [7:0]   synack_sent;
 wire [291:0] promo_record;
 wire [291:0] synack_record;
 wire         promo_empty;
 wire         synack_empty;
 
-assign head_pop = promo_pop | synack_pop;
+assign head_pop  = promo_pop | synack_pop;
+assign head_sent = promo_sent | synack_sent;
 
 syncache_egress u_promo_egress (
     .clk       (clk),
@@ -721,6 +852,7 @@ syncache_egress u_promo_egress (
     .ready     (promo_ready),
     .valid     (promo_valid),
     .data      (promo_record),
+    .sent      (promo_sent),
     .empty     (promo_empty)
 );
 
@@ -734,6 +866,7 @@ syncache_egress u_synack_egress (
     .ready     (synack_ready),
     .valid     (synack_valid),
     .data      (synack_record),
+    .sent      (synack_sent),
     .empty     (synack_empty)
 );
 
@@ -744,14 +877,24 @@ assign synack_data = {220'd0, synack_record};
 // Idle
 // ===========================================================================
 
+// The stations, merge buffers and both egress paths report through one
+// register in the middle of the spine. Records move between them at a
+// single edge, and every one of them is seen with the same delay, so the
+// register never shows a record in flight as gone.
+reg middle_empty;
+
+always @(posedge clk) begin
+    middle_empty <= station_empty
+                  & ~(|far_res_valid)
+                  & (&merge_empty)
+                  & promo_empty
+                  & synack_empty;
+end
+
 assign pipeline_empty = ingress_empty
                       & ~hash_valid
                       & dispatch_empty
-                      & station_empty
-                      & ~(|near_res_valid)
-                      & (&merge_empty)
-                      & promo_empty
-                      & synack_empty;
+                      & middle_empty;
 
 // ===========================================================================
 // Scan

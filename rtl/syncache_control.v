@@ -21,9 +21,10 @@ module syncache_control (
     output wire [191:1] hash_key,
     output wire [63:0]  isn_key,
 
-    input  wire [7:0]   shard_ready,
-    input  wire [7:0]   shard_idle,
+    input  wire         shards_ready,
+    input  wire         shards_idle,
     input  wire         pipeline_empty,
+    input  wire         dispatched,
     input  wire         tick,
 
     output wire         accept,
@@ -38,8 +39,8 @@ localparam [2:0] STATE_DECIDE = 3'd2;
 localparam [2:0] STATE_WAIT   = 3'd3;
 localparam [2:0] STATE_ON     = 3'd4;
 
-// Cycles for a tick or a clear to show in the shards' registered status
-localparam [2:0] QUIET_CYCLES = 3'd7;
+// Cycles for a request, a tick or a clear to show in the shards' status
+localparam [2:0] QUIET_CYCLES = 3'd6;
 
 // ===========================================================================
 // Enable
@@ -97,8 +98,6 @@ assign isn_key     = isn_key_copy;
 // Sequencer
 // ===========================================================================
 
-reg       all_ready;
-reg       all_idle;
 reg [2:0] quiet;
 reg [2:0] state_next;
 
@@ -119,7 +118,7 @@ always @(*) begin
         STATE_WAIT: begin
             if (!enable_sync) begin
                 state_next = STATE_OFF;
-            end else if ((quiet == 3'd0) & all_ready) begin
+            end else if ((quiet == 3'd0) & shards_ready) begin
                 state_next = STATE_ON;
             end
         end
@@ -138,25 +137,43 @@ end
 // taken after a configuration write or an APB reset asks for a clear.
 wire clear_start = (state == STATE_DECIDE) & enable_sync & dirty_copy;
 
+// ===========================================================================
+// Idle
+// ===========================================================================
+
+// Tick and clear reach a shard through two registers (middle and column
+// pair), a request through the station at most, and shards_ready and
+// shards_idle come back through two more (column pair and middle). A shard's
+// reply to a pulse seen here therefore arrives late: shards_idle falls seven
+// edges after a tick and at most five after a dispatch, and shards_ready
+// falls six edges after clear_start. The quiet count restarts on each of them
+// and holds IDLE low and the wait for ready for six cycles, which covers
+// every one of these gaps, so neither ever acts on status from before the
+// pulse. Six is the least count that covers the tick.
+//
+// Once the status shows a request, the shard holds it busy until its last
+// result has left the result queue, and that result is then in a station or
+// a merge buffer, which pipeline_empty sees at least one edge earlier than
+// the shard status would clear. The request credit returns later still,
+// through the column pair and, for columns 2 and 3, the station, and the
+// dispatcher counts it in pipeline_empty, so IDLE also waits for every
+// credit to be home.
+//
 // IDLE resets to 1, because a core in reset holds no work and configuration
 // writes stay open during it.
 always @(posedge clk) begin
     if (!rst_n) begin
-        state     <= STATE_OFF;
-        active    <= 1'b0;
-        clear     <= 1'b0;
-        quiet     <= 3'd0;
-        all_ready <= 1'b0;
-        all_idle  <= 1'b1;
-        idle      <= 1'b1;
+        state  <= STATE_OFF;
+        active <= 1'b0;
+        clear  <= 1'b0;
+        quiet  <= 3'd0;
+        idle   <= 1'b1;
     end else begin
-        state     <= state_next;
-        active    <= state_next == STATE_ON;
-        clear     <= clear_start;
-        all_ready <= &shard_ready;
-        all_idle  <= &shard_idle;
-        idle      <= pipeline_empty & all_idle & (quiet == 3'd0) & ~tick & ~clear;
-        if (tick | clear_start) begin
+        state  <= state_next;
+        active <= state_next == STATE_ON;
+        clear  <= clear_start;
+        idle   <= pipeline_empty & shards_idle & (quiet == 3'd0) & ~tick & ~clear;
+        if (tick | clear_start | dispatched) begin
             quiet <= QUIET_CYCLES;
         end else if (quiet != 3'd0) begin
             quiet <= quiet - 3'd1;
@@ -165,6 +182,6 @@ always @(posedge clk) begin
 end
 
 // Drops as soon as the synchronized enable falls
-assign accept = active & enable_sync & all_ready;
+assign accept = active & enable_sync & shards_ready;
 
 endmodule

@@ -9,7 +9,8 @@ module syncache_counters (
 
     input  wire        syn_accepted,
     input  wire        ack_accepted,
-    input  wire [63:0] shard_events,
+    input  wire [23:0] west_events,
+    input  wire [23:0] east_events,
 
     input  wire        request,
     input  wire [3:0]  index,
@@ -23,21 +24,26 @@ localparam integer COUNTERS = 10;
 // Events
 // ===========================================================================
 
-// Shard s reports event e on bit 8s+e, in the order of the counters from
-// CNT_INSERT to CNT_OVERRUN.
-reg [63:0] events;
+// Each half of the die reports, for every shard event from CNT_INSERT to
+// CNT_OVERRUN, how many of its four shards raised it, in three bits an
+// event. The halves come from registers far along the spine, so they are
+// registered again here before the adders.
+reg [23:0] west_count;
+reg [23:0] east_count;
 reg        syn_event;
 reg        ack_event;
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        events    <= 64'd0;
-        syn_event <= 1'b0;
-        ack_event <= 1'b0;
+        west_count <= 24'd0;
+        east_count <= 24'd0;
+        syn_event  <= 1'b0;
+        ack_event  <= 1'b0;
     end else begin
-        events    <= shard_events;
-        syn_event <= syn_accepted;
-        ack_event <= ack_accepted;
+        west_count <= west_events;
+        east_count <= east_events;
+        syn_event  <= syn_accepted;
+        ack_event  <= ack_accepted;
     end
 end
 
@@ -49,14 +55,8 @@ assign increments[7:4] = {3'd0, ack_event};
 genvar kind;
 generate
     for (kind = 0; kind < 8; kind = kind + 1) begin : shard_sum
-        assign increments[4*kind+8 +: 4] = {3'd0, events[kind]}
-                                         + {3'd0, events[kind+8]}
-                                         + {3'd0, events[kind+16]}
-                                         + {3'd0, events[kind+24]}
-                                         + {3'd0, events[kind+32]}
-                                         + {3'd0, events[kind+40]}
-                                         + {3'd0, events[kind+48]}
-                                         + {3'd0, events[kind+56]};
+        assign increments[4*kind+8 +: 4] = {1'b0, west_count[3*kind +: 3]}
+                                         + {1'b0, east_count[3*kind +: 3]};
     end
 endgenerate
 

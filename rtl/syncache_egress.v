@@ -1,5 +1,5 @@
 // ===========================================================================
-// syncache_egress.v : round-robin arbiter and egress register of one link
+// syncache_egress.v : arbiter, link register and output buffer of one link
 // ===========================================================================
 
 module syncache_egress (
@@ -12,15 +12,22 @@ module syncache_egress (
     output wire [7:0]    pop,
 
     input  wire          ready,
-    output reg           valid,
-    output reg  [291:0]  data,
+    output wire          valid,
+    output wire [291:0]  data,
 
+    output reg  [7:0]    sent,
     output wire          empty
 );
 
 // ===========================================================================
 // Arbiter
 // ===========================================================================
+
+// The arbiter, the link register and its spare sit beside the merge buffers
+// in the spine. The output buffer sits at the east end, up to about 600 um
+// away, and only registered room crosses back, so the port's ready never
+// reaches this side.
+wire link_room;
 
 // The mask holds the shards above the last grant, which are served first
 reg [7:0] priority_mask;
@@ -47,11 +54,9 @@ always @(*) begin
     end
 end
 
-// The ready input comes late in the cycle, so it only gates the load
-wire load = ~valid | ready;
-wire fire = (|request) & load;
+wire fire = (|request) & link_room;
 
-assign pop = grant & {8{load}};
+assign pop = grant & {8{link_room}};
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -82,30 +87,138 @@ end
 wire [291:0] record = {selected[289:282], selected_shard, selected[281:1]};
 
 // ===========================================================================
-// Egress register
+// Link register
 // ===========================================================================
 
-wire gated_clk;
+// The link register drives the wires to the east end. Its spare takes the
+// one record that the arbiter sends in the cycle in which the output buffer
+// turns out to be full, so the arbiter works from the spare's registered
+// state alone and still sends one record a cycle while the port is ready.
+wire output_room;
 
-syncache_clock_gate u_gate (
+reg         link_valid;
+reg [291:0] link_data;
+reg         spare_valid;
+reg [291:0] spare_data;
+
+assign link_room = ~spare_valid;
+
+wire link_load  = (~link_valid | output_room) & (spare_valid | fire);
+wire spare_load = fire & link_valid & ~output_room;
+wire link_clk;
+wire spare_clk;
+
+syncache_clock_gate u_link_gate (
     .clk         (clk),
-    .enable      (fire),
+    .enable      (link_load),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (link_clk)
 );
 
-always @(posedge gated_clk) begin
-    data <= record;
+syncache_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+);
+
+always @(posedge link_clk) begin
+    link_data <= spare_valid ? spare_data : record;
+end
+
+always @(posedge spare_clk) begin
+    spare_data <= record;
 end
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        valid <= 1'b0;
-    end else if (load) begin
-        valid <= |request;
+        link_valid  <= 1'b0;
+        spare_valid <= 1'b0;
+    end else begin
+        link_valid  <= spare_valid | fire | (link_valid & ~output_room);
+        spare_valid <= (spare_valid & ~output_room) | spare_load;
     end
 end
 
-assign empty = ~valid;
+// ===========================================================================
+// Output buffer
+// ===========================================================================
+
+// The output register drives the port from its flops, and the skid entry
+// takes the record that arrives while the port holds the output register.
+// The ready input comes late in the cycle, so it only picks what the two
+// entries load and sets their valid bits.
+reg         output_valid;
+reg [291:0] output_data;
+reg         skid_valid;
+reg [291:0] skid_data;
+
+assign output_room = ~skid_valid;
+
+wire arrive      = link_valid & ~skid_valid;
+wire output_load = (~output_valid | ready) & (skid_valid | arrive);
+wire skid_load   = arrive & output_valid & ~ready;
+wire output_clk;
+wire skid_clk;
+
+syncache_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+);
+
+syncache_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+);
+
+always @(posedge output_clk) begin
+    output_data <= skid_valid ? skid_data : link_data;
+end
+
+always @(posedge skid_clk) begin
+    skid_data <= link_data;
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        output_valid <= 1'b0;
+        skid_valid   <= 1'b0;
+    end else begin
+        output_valid <= skid_valid | arrive | (output_valid & ~ready);
+        skid_valid   <= (skid_valid & ~ready) | skid_load;
+    end
+end
+
+assign valid = output_valid;
+assign data  = output_data;
+
+// ===========================================================================
+// Transfers back to the merge
+// ===========================================================================
+
+// Each port transfer returns its shard number to the merge buffers, through
+// one register at each end of the wire.
+reg       output_sent;
+reg [2:0] output_sent_shard;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        output_sent <= 1'b0;
+        sent        <= 8'd0;
+    end else begin
+        output_sent <= output_valid & ready;
+        sent        <= output_sent ? 8'd1 << output_sent_shard : 8'd0;
+    end
+end
+
+always @(posedge clk) begin
+    output_sent_shard <= output_data[283:281];
+end
+
+assign empty = ~link_valid & ~spare_valid & ~output_valid & ~skid_valid;
 
 endmodule

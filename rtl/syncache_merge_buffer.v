@@ -14,6 +14,7 @@ module syncache_merge_buffer (
     output reg          head_kind,
     output wire [289:0] head_data,
     input  wire         pop,
+    input  wire         sent,
 
     output reg          credit,
     output wire         empty
@@ -59,14 +60,12 @@ assign head_data = read_pointer ? entry_data[1] : entry_data[0];
 // Occupancy
 // ===========================================================================
 
-// Both outcomes of a pop are prepared, so that the late egress ready only
-// picks one. Bit 0 of a result is its kind.
+// Bit 0 of a result is its kind. The head's kind is kept in a register of
+// its own, so that the arbiters see it straight from a flop.
 reg [1:0] count;
 
-wire [1:0] count_hold = count + {1'b0, in_valid};
-wire [1:0] count_pop  = count_hold - 2'd1;
-wire       kind_hold  = read_pointer ? kind_next[1] : kind_next[0];
-wire       kind_pop   = read_pointer ? kind_next[0] : kind_next[1];
+wire [1:0] count_next   = count + {1'b0, in_valid} - {1'b0, pop};
+wire       pointer_next = read_pointer ^ pop;
 
 always @(posedge clk) begin
     if (!rst_n) begin
@@ -77,14 +76,39 @@ always @(posedge clk) begin
         credit        <= 1'b0;
     end else begin
         write_pointer <= write_pointer ^ in_valid;
-        read_pointer  <= read_pointer ^ pop;
-        count         <= pop ? count_pop : count_hold;
-        head_kind     <= pop ? kind_pop : kind_hold;
+        read_pointer  <= pointer_next;
+        count         <= count_next;
+        head_kind     <= pointer_next ? kind_next[1] : kind_next[0];
         credit        <= pop;
     end
 end
 
-assign head_valid = count != 2'd0;
-assign empty      = count == 2'd0;
+assign empty = count == 2'd0;
+
+// ===========================================================================
+// Order across the links
+// ===========================================================================
+
+// Results of one shard must leave in their own order across both links, and
+// each link keeps its results in order. A head is therefore offered only
+// while no earlier result of this shard is still on the other link, between
+// the arbiter and the port. The count falls when the port transfer comes
+// back from the east end, a few cycles late, which only holds a head longer.
+reg [2:0] outstanding;
+reg       outstanding_kind;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        outstanding      <= 3'd0;
+        outstanding_kind <= 1'b0;
+    end else begin
+        outstanding <= outstanding + {2'd0, pop} - {2'd0, sent};
+        if (pop) begin
+            outstanding_kind <= head_kind;
+        end
+    end
+end
+
+assign head_valid = ~empty & ((outstanding == 3'd0) | (outstanding_kind == head_kind));
 
 endmodule
