@@ -15,7 +15,8 @@ step, recomputed its budgets, and reported only faults that they could show
 with a failing case. The plan was fixed as stated below, and no target was
 relaxed. Cases DR1 to DR7 come from the first reading. Cases R2-1 to R2-3 come
 from a second reading of the fixed plan, which looked at the resets and mode
-changes. Sections named below are those of the Asyut-SYNC specification.
+changes. Case L1 was found by the first placement of the top and changed the
+top's microarchitecture. Sections named below are those of the Asyut-SYNC specification.
 
 2 Findings
 ==========
@@ -153,6 +154,21 @@ bench run (``+test`` name) or flow run that covers it.
        which drive every synchronous reset, the shards' ``rst_n`` included
        (section 4.4).
      - crossings check of sign-off on the reset, ``core_reset``
+   * - L1
+     - The first placement of the top. The merge at the east end drew 4,535
+       nets across one cut of the 120 um spine, which holds about 3,100
+       usable horizontal tracks, and one-cycle tick, clear, configuration,
+       status, event and credit wires of about 900 um missed 1.0 ns by up to
+       492 ps, as did the ready inputs, which reached the arbiters.
+     - high
+     - The merge is placed in the spine, with result stations for columns 0
+       and 3, a link register and a two-entry output buffer per link, middle
+       and column-pair registers for the long one-cycle signals, and a quiet
+       count of six cycles before the delayed shard status is trusted
+       (sections 2.1 and 2.2). The uncontended latency became 11 to 14
+       cycles by column.
+     - ``latency``, ``workload``, ``backpressure``, ``dr4``; placement and
+       global route of the top (runs r03 and r04)
 
 3 Checks without a fault
 ========================
@@ -161,7 +177,6 @@ The readers also worked through the following and found no fault: the
 forwarding depth (reads on even edges, writes at E+3, one forward register),
 the SRAM access time of 218 ps (240 ps derated) against each pipeline stage,
 the uncontended latency against the bound of 16 cycles, the request credit
-loop of 8 credits over about six cycles, the routing capacity of the spine and
-the pin room on both edges, the tag and record widths and the rebuild of
+loop of 8 credits over about six cycles, the pin room on both edges, the tag and record widths and the rebuild of
 H[31:3], the core reset alone with ``rx_ready`` low through the clear, and the
 IR-drop split of 2% at the top and 1% in each shard.
