@@ -242,8 +242,8 @@ expires at the tick that brings ``now`` to n + (RETX_LIMIT + 1) RTO.
 A tick that arrives while the shard is still handling the buckets of the
 previous one is held, and taken when that work ends. A tick that arrives
 while one is already held is dropped and counted (``OVERRUN``), and ``now``
-does not advance for it. While due entries wait, the shard gives at least one
-of every four operation slots to them, whatever the request load.
+does not advance for it. While due entries wait, at most three requests
+issue between two operations on due entries, whatever the request load.
 
 4.5 Ordering
 ------------
@@ -276,6 +276,10 @@ APB access during an APB reset             Not accepted. ``apb_pready`` is 0.
 APB access during a core reset             Section 6.
 Configuration writes with traffic in       Refused with PSLVERR (section 5.2).
 flight
+A descriptor of a tuple that was           Handled as any other. A SYN makes a new entry and
+already promoted                           a later matching ACK a second promotion, so the
+                                           parser must steer the segments of established
+                                           connections to the connection table.
 =========================================  ==================================================
 
 A result of one shard waits behind the results that the shard made before it,

@@ -336,13 +336,26 @@ retransmit computes F from a stored record.
 
 An operation reads at E and writes at E+3, and the next one reads at E+2, so
 only the operation just before it can hold a write that its read missed. One
-forward register is enough. It holds the last write (bucket, tag word, the
-record of the written way, and the wheel slot and word), and S2 selects it in
-place of the SRAM data when the bucket or the slot matches. The address
-compare is made at issue and registered, so the forward mux in S2 is driven by
-a flop and takes its one fixed cycle. An insert, eviction, expiry or promotion
-never sees stale state of its bucket, and two operations on one wheel slot
-never lose a bit.
+forward register is enough. It holds the last operation's bucket, tag word,
+the record of the way it wrote with a valid bit, and its wheel slot and word,
+and S2 selects it in place of the SRAM data when the bucket or the slot
+matches. The rules below were settled with the pipeline model (the Asyut-SYNC
+protocol models, section 5).
+
+- Every operation loads the forward register at S3, also one that changes
+  nothing and so writes no SRAM, because the next operation compares against
+  it and an older write would be stale.
+- The forward flags are set at issue against the operation in flight, and no
+  flag is set after an empty slot. The tag flag is never set next to a tick
+  operation.
+- With the tag flag set, S2 takes the whole tag word, and the written way's
+  record when its valid bit is set. The other ways' records come from the
+  SRAMs.
+
+The address compare is made at issue and registered, so the forward mux in S2
+is driven by a flop and takes its one fixed cycle. An insert, eviction, expiry
+or promotion never sees stale state of its bucket, and two operations on one
+wheel slot never lose a bit.
 
 3.4 Timer wheel and sweep
 -------------------------
@@ -360,14 +373,24 @@ one result. It works on the lowest bucket in the sweep register, and a bucket
 stays there until S3 finds no due way left in it. A due way is retransmitted
 or expires as section 4.4 of the Asyut-SYNC interface states.
 
-A tick is held until the sweep register is empty and is then taken, ahead of
-requests. A second tick that arrives while one is held is dropped and counted
-as an overrun. Whenever sweep work waits, every fourth operation slot goes to
-the sweep even when requests wait, so that a flood on one shard cannot stop
-its timers. The sweep of a shard whose request queue never empties advances at
-one operation in eight cycles, within the tick that found its entries, and no
-tick is dropped while each tick's sweep needs at most TICK_PERIOD / 8
-operations.
+``now`` advances when the tick operation issues, and every later operation,
+its due test included, uses the new value. A tick is held until the sweep
+register is empty and no tick operation is in flight, and is then taken ahead
+of requests. A second tick that arrives while one is held is dropped and
+counted as an overrun. S3 clears a bucket from the sweep register when no
+other due way is left in it, so the sweep operation issued just before that
+clear names the bucket again, finds nothing and makes no result. A bucket
+with k due ways can thus take k + 1 operations. A tick operation may issue
+while such an empty operation is in flight, because writes complete in order.
+
+Whenever sweep work waits, a counter of requests issued since the last sweep
+operation gives the next slot to the sweep after three, so that a flood on one
+shard cannot stop its timers. A slot in which nothing issues does not count.
+Issue needs room in the result queue for the new operation and the one in
+flight, a tick operation included. The sweep of a shard whose request queue
+never empties advances at one operation in eight cycles, within the tick that
+found its entries, and no tick is dropped while each tick's sweep needs at
+most TICK_PERIOD / 8 operations, counting the extra operation per bucket.
 
 3.5 Entries, queues and clear
 -----------------------------
