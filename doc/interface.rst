@@ -370,6 +370,7 @@ Ticks are made every TICK_PERIOD cycles of ``clk`` while STATUS.ACTIVE is 1.
 
 Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Internal logic leaves reset a few cycles after the port rises.
+Each reset must be held low for at least 40 ns.
 
 ============  ===================================================================
 Reset         What it does

@@ -391,6 +391,9 @@ flight, a tick operation included. The sweep of a shard whose request queue
 never empties advances at one operation in eight cycles, within the tick that
 found its entries, and no tick is dropped while each tick's sweep needs at
 most TICK_PERIOD / 8 operations, counting the extra operation per bucket.
+Where the result credits limit issue to one operation in three cycles, as in
+columns 0 and 3 under a flood whose requests all make results, the sweep gets
+one operation in twelve cycles, and the bound is TICK_PERIOD / 12.
 
 3.5 Entries, queues and clear
 -----------------------------
@@ -500,6 +503,12 @@ reset two cycles after the top's core logic, so no result can reach a merge
 buffer that is still in reset. ``scan_mode`` holds the synchronizers' outputs
 inactive.
 
+Each reset must be held low for at least 40 ns, four ``pclk`` cycles. A
+shorter ``rst_n`` pulse can end before the distributed reset has reached the
+shards, so the top would leave reset while a shard still runs and take its
+last result, credit or event, and the ``pclk`` synchronizer could miss it, so
+STATUS.CORE_RESET would never show it.
+
 5 Floorplan
 ===========
 
@@ -574,11 +583,14 @@ East zone                      60          North margin                   4.5
 Total                          1,180       Total                          395
 =============================  ==========  =============================  ==========
 
-The die is about 1,180 x 395 um, and it follows the measured shard outline. The
-50 x 50 um keep-out fills the southeast corner of the east zone (x 1,130 to
-1,180 um, y 0 to 50 um), below the egress pins. It is covered by a placement
-blockage and by routing blockages on every signal layer, so that it holds no
-cell and no signal wire. Supply stripes may cross it.
+These sums give about 1,180 x 395 um. The flow derives the die from the
+measured shard outline, with a column pitch of 274.752 um on the 0.432 um
+grid that puts the shard pins on M5 tracks, and reaches 1,151.712 x 390.150 um
+(run r03). The 50 x 50 um keep-out is taken from the die's southeast corner
+(x from the die's width less 50 um to its width, y 0 to 50 um), below the
+egress pins. It is covered by a placement blockage and by routing blockages on
+every signal layer, so that it holds no cell and no signal wire. Supply
+stripes may cross it.
 
 The spine is the top's main routing channel, with 2,500 M4 tracks and 1,875
 M6 tracks in 120 um, of which about 3,100 are usable for horizontal wires.
@@ -765,9 +777,10 @@ The runs below are selected by ``+test``.
 ===================  ==============================================================
 Run                  What it checks
 ===================  ==============================================================
-workload             complete handshakes with uniformly hashed tuples, both links
-                     ready, prints ``FIGURE rx_per_kcycle`` (at least 1,000) and
-                     gives the activity for power
+workload             complete handshakes with uniformly hashed tuples, each ACK 32
+                     to 512 cycles after its SYN, both links ready, ticks every
+                     1,000 cycles, prints ``FIGURE rx_per_kcycle`` over a window of
+                     4,000 cycles (at least 1,000) and gives the activity for power
 latency              isolated SYNs and ACKs to every shard with ticks stopped,
                      prints ``FIGURE latency_cycles`` (at most 16, 11 to 14
                      expected by column, section 2.2)
