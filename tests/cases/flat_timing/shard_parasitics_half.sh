@@ -1,0 +1,9 @@
+# ===========================================================================
+# shard_parasitics_half.sh : the shard's parasitics cut after half its nets
+# ===========================================================================
+# expect: loaded nets without parasitics
+
+rm "$case_root/syncache_shard/finish.spef"
+nets=$(grep -c '^\*D_NET' "$build_root/syncache_shard/finish.spef")
+awk -v keep=$((nets / 2)) '/^\*D_NET/ { count++ } count <= keep' "$build_root/syncache_shard/finish.spef" \
+    > "$case_root/syncache_shard/finish.spef"
