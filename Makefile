@@ -83,10 +83,11 @@ $(BUILD_ROOT)/$(1)/floorplan.odb: $(BUILD_ROOT)/$(1)/stamps/floorplan
 	@$$(call logged,$(BUILD_ROOT)/$(1)/logs/floorplan.log,$$(call level_env,$(1)) $$(PNR) flow/floorplan.tcl)
 endef
 
-# stage_rules(DESIGN,STAGE,PREVIOUS): one layout stage after the floorplan
+# stage_rules(DESIGN,STAGE,PREVIOUS,OTHER_INPUTS): one layout stage after
+# the floorplan
 define stage_rules
 $(BUILD_ROOT)/$(1)/stamps/$(2): FORCE | $(BUILD_ROOT)/$(1)/$(3).odb
-	$$(call content_stamp,$(BUILD_ROOT)/$(1)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl $$($(1)_FLOW) $$($(1)_SDC) tools/tools.mk,$$(PNR_VERSION))
+	$$(call content_stamp,$(BUILD_ROOT)/$(1)/$(3).odb $$($(1)_VIEWS) flow/$(2).tcl $(4) $$($(1)_FLOW) $$($(1)_SDC) tools/tools.mk,$$(PNR_VERSION))
 
 $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD_ROOT)/$(1)/logs
@@ -98,7 +99,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route,flow/gds.py flow/picture.tcl)))
+
+# The finishing run also writes the final DEF, netlist, parasitics, GDS and
+# picture.
+$(foreach level,$(LEVELS),$(eval $(BUILD_ROOT)/$(level)/finish.def $(BUILD_ROOT)/$(level)/$(level).gds: $(BUILD_ROOT)/$(level)/finish.odb ;))
 
 # ===========================================================================
 # Targets of one level (DESIGN=...)
@@ -109,7 +114,7 @@ floorplan: $(BUILD_ROOT)/$(DESIGN)/floorplan.odb
 place:     $(BUILD_ROOT)/$(DESIGN)/place.odb
 cts:       $(BUILD_ROOT)/$(DESIGN)/cts.odb
 route:     $(BUILD_ROOT)/$(DESIGN)/route.odb
-finish:    $(BUILD_ROOT)/$(DESIGN)/finish.odb
+finish:    $(BUILD_ROOT)/$(DESIGN)/finish.odb $(BUILD_ROOT)/$(DESIGN)/$(DESIGN).gds
 
 # ===========================================================================
 # Shard views for the top

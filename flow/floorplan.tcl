@@ -155,7 +155,7 @@ if {$design eq "syncache_shard"} {
     # West to east: four facing record pairs with a corridor after way
     # corridor_after_way, then the tag and wheel pair. Each left SRAM is
     # mirrored so that its pins face the channel.
-    set pair_span   [expr {[snap_up [expr {$ram_width + $pin_channel}] $site_width] + [snap_up $ram_width $site_width]}]
+    set pair_span   [expr {[snap_up [expr {$ram_width + $pin_channel}] $site_width] + [snap_up [expr {$ram_width + $macro_gap}] $site_width]}]
     set last_span   [expr {[snap_up [expr {$ram_width + $pin_channel}] $site_width] + round($wheel_width * $dbu)}]
     set fixed_span  [expr {4 * $pair_span + $last_span}]
     set corridor    [expr {(round($core_width0 * $dbu) - $fixed_span) / round($site_width * $dbu) * round($site_width * $dbu)}]
@@ -171,7 +171,7 @@ if {$design eq "syncache_shard"} {
         lappend placements $left $x $ram_y MY
         set x [expr {$x + [snap_up [expr {$ram_width + $pin_channel}] $site_width]}]
         lappend placements $right $x $ram_y R0
-        set x [expr {$x + [snap_up $ram_width $site_width]}]
+        set x [expr {$x + [snap_up [expr {$ram_width + $macro_gap}] $site_width]}]
         if {$way == $corridor_after_way} {
             set corridor_llx $x
             set x [expr {$x + $corridor}]

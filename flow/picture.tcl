@@ -12,6 +12,11 @@ if {[info exists ::env(IMAGE)]} {
 } else {
     set image $build_dir/reports/$stage.png
 }
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set image_width $::env(IMAGE_WIDTH)
+} else {
+    set image_width 1600
+}
 
 # ===========================================================================
 # Views
@@ -39,4 +44,4 @@ foreach kind {Power Ground} {
     lappend options -display_option [list Nets/$kind false]
 }
 
-save_image -width 1600 {*}$options $image
+save_image -width $image_width {*}$options $image

@@ -26,6 +26,11 @@ set record_pattern       {u_record_ram(\d+)}
 set tag_pattern          {u_tag_ram}
 set wheel_pattern        {u_wheel_ram}
 set pin_channel          12.0
+
+# The SRAMs' M4 supply bars reach their outline, and M4 wider than 25 nm
+# needs 72 nm to the next macro's obstruction, so back-to-back SRAMs keep
+# this gap.
+set macro_gap            0.108
 set macro_halo_x         1.08
 set macro_halo_y         0.54
 
@@ -78,3 +83,48 @@ set scan_band               10.0
 set place_density        0.60
 set place_options        {}
 set place_setup_margin   0
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+set clock_wire_layer     M5
+set cts_root_buffer      BUFx12f_ASAP7_75t_R
+set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_max_slew         50
+set cts_max_skew         30
+set cts_setup_margin     20
+set cts_hold_margin      5
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# M5 and M6 carry no cell pins, so they keep a smaller reserve than the
+# layers that pin access crowds.
+set route_adjustment        0.25
+set route_layer_adjustments {M5 0.15 M6 0.15}
+set route_knot_rounds       3
+set route_setup_margin      10
+set route_hold_margin       5
+
+# Flat timing at the top reads hold inside a shard a few ps worse than the
+# shard alone, so the routed shard keeps more.
+set routed_hold_margin      12
+
+# ===========================================================================
+# Finishing
+# ===========================================================================
+
+# Each threshold flavour is filled with its own cells, so that the implant
+# layers run on along the row.
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavour
+    }
+}
+set timing_modes  {func shift}
+set picture_width 800

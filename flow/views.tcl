@@ -35,8 +35,12 @@ if {$view_stage in {cts route finish}} {
 # Parasitics
 # ===========================================================================
 
-if {$view_stage in {route finish}} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The finished level's own extraction is read back. Extraction alone hands
+# the timer nothing here, hence -for_timing on a routed stage.
+if {$view_stage eq "finish"} {
+    read_spef $build_dir/finish.spef
+} elseif {$view_stage eq "route"} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

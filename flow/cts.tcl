@@ -1,0 +1,134 @@
+# ===========================================================================
+# cts.tcl : clock tree, timing repair and legalization
+# ===========================================================================
+
+source [file dirname [info script]]/common.tcl
+
+load_stage place
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+# The platform prices clock wires at about 51 ohm/um, well above the upper
+# layers that the trunks take.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The SRAM clock pins stay on the clock net. This tree builder hangs each
+# on an inner net of the register tree behind a buffer of its own, about
+# 10 ps from the registers' mean arrival. Taken off before the tree and driven
+# after it from the net above the nearest leaf buffer, they were clocked
+# about 110 ps after their registers at the fast corner.
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_slew $cts_max_slew \
+    -max_skew $cts_max_skew
+
+# ===========================================================================
+# Constraints behind the tree
+# ===========================================================================
+
+# Port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -corner slow -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -corner fast -hold -digits 1 >> $reports/cts_skew.rpt
+set built_setup [worst_slack -max -corner slow]
+set built_hold  [worst_slack -min -corner fast]
+puts [format "Tree built: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $built_setup $built_hold]
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+# Without -hold_missed_only the repair also pads every end that meets the
+# margin narrowly, which took about 1,800 more cells by the end of routing.
+repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
+detailed_placement
+optimize_mirroring
+
+set failures {}
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "illegal placement: $message"
+}
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance input_pins fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/cts_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 20 -digits 1 > $reports/cts_hold_slow.rpt
+report_clock_skew -corner slow -digits 1 >> $reports/cts_skew.rpt
+report_clock_skew -corner fast -hold -digits 1 >> $reports/cts_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area > $reports/cts_area.rpt
+
+# SRAM clock arrival against the mean of the registers, slow corner
+set register_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+set sram_pins {}
+set total 0.0
+set count 0
+foreach pin $register_pins {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sram_pins $pin
+    } else {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+}
+set mean_arrival [expr {$total / $count}]
+set report [open $reports/cts_sram_clocks.rpt w]
+puts $report [format "registers %d, mean clock arrival %.1f ps" $count $mean_arrival]
+foreach pin $sram_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $report [format "%-48s %7.1f ps  %+6.1f ps" [get_full_name $pin] $arrival [expr {$arrival - $mean_arrival}]]
+}
+close $report
+
+# Cell count, taps and macros aside
+set cells 0
+set clock_cells 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {[string match clkbuf* [$inst getName]]} {
+        incr clock_cells
+    } elseif {[string match hold* [$inst getName]]} {
+        incr hold_cells
+    }
+}
+set summary [format "setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow); %d cells, %d clock buffers, %d hold buffers" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow] $cells $clock_cells $hold_cells]
+puts "Clock tree: $summary"
+
+set report [open $reports/cts_checks.rpt w]
+puts $report $summary
+foreach failure $failures {
+    puts $report "FAIL $failure"
+}
+close $report
+
+if {[llength $failures]} {
+    write_stage cts_failed
+    error "clock tree checks failed: [join $failures {; }]"
+}
+write_stage cts

@@ -1,0 +1,85 @@
+# ===========================================================================
+# gds.py : GDS of a level from its DEF and cell layouts
+# ===========================================================================
+
+import sys
+
+import klayout.db as db
+
+# Comma-separated lists from the command line
+lef_list = [name for name in lef_files.split(",") if name]
+layout_list = [name for name in layout_files.split(",") if name]
+black_box_list = [name for name in black_boxes.split(",") if name]
+
+# ===========================================================================
+# DEF with the platform's layer map
+# ===========================================================================
+
+# The technology file names its LEF by a path relative to the DEF, so the
+# LEF files are given here in full instead.
+technology = db.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_list
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"gds.py: no cell {design} in {def_file}")
+
+# ===========================================================================
+# Cell layouts
+# ===========================================================================
+
+# Every cell below the top is an abstract from its LEF. The abstracts are
+# emptied and the cell libraries read on top, so that each cell takes its
+# drawn layout by name. Vias keep the shapes that the DEF gave them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+
+for name in layout_list:
+    layout.read(name)
+
+missing = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and cell.name not in black_box_list and not cell.name.startswith("VIA"):
+        missing.append(cell.name)
+if missing:
+    sys.exit(f"gds.py: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+# The DEF's pins come in on the pin datatype alone. They are copied to the
+# drawn datatype as well, so that a wire of the level above that ends on a
+# pin ends on metal.
+pin_datatype = 251
+for info in list(layout.layer_infos()):
+    if info.datatype != pin_datatype:
+        continue
+    source = layout.layer(info)
+    target = layout.layer(info.layer, 0)
+    top.shapes(target).insert(top.shapes(source))
+
+# ===========================================================================
+# Output
+# ===========================================================================
+
+# Only the top and what it calls are written, so that unused library cells
+# stay out.
+output = db.Layout()
+output.dbu = layout.dbu
+output_top = output.create_cell(design)
+output_top.copy_tree(top)
+
+for name in black_box_list:
+    if output.has_cell(name):
+        print(f"gds.py: {name} has no layout and stays an empty cell")
+
+output.write(gds_file)
+print(f"gds.py: wrote {gds_file}, {len(list(output.each_cell()))} cells")

@@ -1,0 +1,169 @@
+# ===========================================================================
+# route.tcl : global route, repair and detailed route
+# ===========================================================================
+
+source [file dirname [info script]]/common.tcl
+
+# Port budgets count from the mean clock arrival behind the tree.
+set ::clock_tree_built 1
+load_stage cts
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+set failures {}
+
+# Detailed route on the signal layers, returning the markers left
+proc route_in_detail {} {
+    global signal_layers reports
+    detailed_route \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] \
+        -output_drc $reports/route_drc.rpt \
+        -verbose 1
+    return [detailed_route_num_drvs]
+}
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+
+set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+file delete -force $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# Edges over the adjusted capacity, one entry each in the report
+set congested_edges 0
+if {[file exists $reports/route_congestion.rpt]} {
+    set congestion_file [open $reports/route_congestion.rpt]
+    set congested_edges [regexp -all {violation type} [read $congestion_file]]
+    close $congestion_file
+}
+
+estimate_parasitics -global_routing
+puts [format "Global route: %d edges over capacity; setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    $congested_edges [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+# ===========================================================================
+# Repair on global routes
+# ===========================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+global_connect
+
+if {[catch {check_placement -verbose} message]} {
+    lappend failures "illegal placement: $message"
+}
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew capacitance input_pins fanout} -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+set groute_summary [format "setup WNS %.1f ps, TNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+puts "Repaired on global routes: $groute_summary"
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+
+route_in_detail
+
+# ===========================================================================
+# Hold on extracted wires
+# ===========================================================================
+
+# Global routes read hold a few ps off the extracted wires. Ends still short
+# of the margin get their delay here, and only their nets are routed again.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+puts [format "Routed: setup WNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+detailed_placement
+global_route -end_incremental
+set violations [route_in_detail]
+
+# A marker that the router cannot clear sits at a knot of pin access. The
+# cells at it get a site of room on each side, and the nets at it and those
+# of moved cells are routed again.
+for {set round 1} {$violations > 0 && $round <= $route_knot_rounds} {incr round} {
+    set marked_cells {}
+    set marked_nets {}
+    set drc_report [open $reports/route_drc.rpt]
+    foreach line [split [read $drc_report] \n] {
+        if {![regexp {srcs:(.*)} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {[regexp {^inst:(.*)$} $source -> name]} {
+                lappend marked_cells $name
+            } elseif {[regexp {^net:(.*)$} $source -> name]} {
+                lappend marked_nets [string map {\\ {}} $name]
+            }
+        }
+    }
+    close $drc_report
+
+    global_route -start_incremental
+    foreach name [lsort -unique $marked_cells] {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+            set_placement_padding -instances [get_cells $name] -left 1 -right 1
+        }
+    }
+    detailed_placement
+    foreach name [lsort -unique $marked_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set violations [route_in_detail]
+    puts "Pin access round $round: [llength [lsort -unique $marked_cells]] cells given room, $violations violations left"
+}
+if {$violations > 0} {
+    lappend failures "$violations routing violations"
+}
+
+# The router's own check, fixed wires and macros included
+drt::check_drc -output_file $reports/route_check_drc.rpt
+set check_file [open $reports/route_check_drc.rpt]
+set check_markers [regexp -all {violation type} [read $check_file]]
+close $check_file
+if {$check_markers > 0} {
+    lappend failures "$check_markers markers in the full check"
+}
+
+# ===========================================================================
+# Results
+# ===========================================================================
+
+set report [open $reports/route_checks.rpt w]
+puts $report "global route: $congested_edges edges over the adjusted capacity"
+puts $report "global route, repaired: $groute_summary"
+puts $report "detailed route: $violations violations, full check: $check_markers markers"
+foreach failure $failures {
+    puts $report "FAIL $failure"
+}
+close $report
+
+if {[llength $failures]} {
+    write_stage route_failed
+    error "routing checks failed: [join $failures {; }]"
+}
+write_stage route
