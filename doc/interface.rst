@@ -268,8 +268,9 @@ bucket                                     that of some serial order in which de
 Operations on one wheel slot               Every entry that is due at that slot is found.
 A tick during the handling of the          Held, or dropped and counted when one is held
 previous one                               already (section 4.4).
-Results of one shard                       Leave in the order in which the shard made them,
-                                           on each link and across the two links.
+Results of one shard                       Leave in the order in which the shard made them
+                                           on each link. Across the two links the order is
+                                           free.
 Results of different shards                The order is free. Each link gives its free
                                            cycles to the shards in round-robin order.
 APB access during an APB reset             Not accepted. ``apb_pready`` is 0.
@@ -282,8 +283,9 @@ already promoted                           a later matching ACK a second promoti
                                            connections to the connection table.
 =========================================  ==================================================
 
-A result of one shard waits behind the results that the shard made before it,
-so a stalled SYN-ACK link also holds that shard's later promotions.
+A result of one shard can wait behind results of the other link that the
+shard made before it, so a stalled SYN-ACK link can also hold that shard's
+later promotions.
 
 4.6 Throughput and latency
 --------------------------

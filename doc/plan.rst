@@ -137,13 +137,11 @@ arbiter while its own spare entry is empty. Both flags come from flops, so no
 ready input reaches the arbiter, and each link carries one record a cycle
 while its port is ready.
 
-A shard's results must also keep their order across the two links. Each merge
-buffer counts the results of its shard that have been granted but have not
-yet left at their port, and it offers its head only while that count is 0 or
-the earlier results are on the head's own link. Each port transfer returns its
-shard number to the merge buffers through one register at each end of the
-wire, so the count falls two cycles after the transfer. A shard whose results
-change link therefore waits about five cycles for the earlier ones to leave.
+Results of one shard keep their order on each link, because its merge buffer
+is a queue and each link passes its records in the order of its grants.
+Across the two links the order is free, so a head is offered as soon as it
+reaches the front of its queue. A head whose link is stalled still holds the
+results behind it, including those for the other link.
 
 Tick, ``cfg_clear`` and the shards' configuration (``cfg_isn_key``,
 ``cfg_rto``, ``cfg_retx_limit``) leave the core through a register in the
@@ -197,7 +195,9 @@ Output register, valid      12 or 13  11 or 12  12 or 13  13 or 14
 
 The uncontended latency is 11 or 12 cycles in column 1, 12 or 13 in columns 0
 and 2, and 13 or 14 in column 3, at least two cycles inside the
-specification's bound of 16.
+specification's bound of 16. An ACK that arrives one cycle after its SYN
+issues two cycles after it, so its promotion takes one cycle more than the
+SYN's request, 14 or 15 cycles in column 3.
 
 2.3 Credit loops
 ----------------
@@ -423,15 +423,52 @@ The APB registers live in the ``pclk`` domain, and the core works on its own
 copy. ENABLE crosses to the core as a level through a two-flop synchronizer.
 While the synchronized level is 1 and the core is idle and not active, the
 core copies every configuration register and the dirty flag in one cycle. If
-the dirty flag was set, or this is the first copy since a core reset, the core
-pulses ``cfg_clear`` and waits for ``status_ready`` from all eight shards. It
-then sets ACTIVE, starts the tick generator and raises ``rx_ready``.
+the copied dirty flag is set, the core pulses ``cfg_clear``. It then waits
+for ``status_ready`` from all eight shards, which after a core reset follows
+the shards' own clear, and for the quiet count of section 4.2, which the copy
+restarts. It then sets ACTIVE, starts the tick generator and raises
+``rx_ready``.
 
-The copied registers cannot change near the copy. A configuration write is
-refused while ENABLE is 1, and the write that clears ENABLE and the next
-configuration write are at least two ``pclk`` cycles apart, far longer than
-the synchronizer's delay. These paths are held-data crossings qualified by the
-ENABLE synchronizer.
+The sequencer's transitions are listed below. LOAD and DECIDE last one cycle
+each, and ENABLE means its synchronized level.
+
+=========  ====================================================  ==========
+State      Condition                                             Next state
+=========  ====================================================  ==========
+OFF        ENABLE is 1 and IDLE is 1                             LOAD
+LOAD       ENABLE is 1, and the copy is taken                    DECIDE
+LOAD       ENABLE is 0                                           OFF
+DECIDE     ENABLE is 1, and ``cfg_clear`` is pulsed if the       WAIT
+           copied dirty flag is set
+DECIDE     ENABLE is 0                                           ABANDON
+WAIT       ENABLE is 1, the quiet count is 0 and                 ON
+           ``status_ready`` is 1
+WAIT       ENABLE is 0                                           ABANDON
+ON         ENABLE is 0                                           OFF
+ABANDON    the quiet count is 0 and ``status_ready`` is 1        OFF
+=========  ====================================================  ==========
+
+A copy is used only if the synchronized ENABLE stays 1 from the copy until
+ACTIVE rises. Otherwise the sequencer abandons it. Any clear that it started
+runs to its end, the sequencer returns to OFF, and the next enable takes a
+new copy. An abandoned copy never raises ACTIVE, so it leaves the dirty flag
+set.
+
+The copied registers cannot change near the copy in normal operation. A
+configuration write is refused while ENABLE is 1 and while the sequencer is
+not in OFF, and the write that clears ENABLE and the next configuration write
+are at least two ``pclk`` cycles apart, far longer than the synchronizer's
+delay. These paths are held-data crossings qualified by the ENABLE
+synchronizer.
+
+The APB reset is the exception, because it changes ENABLE and every register
+at the same ``pclk`` edge. Each crossing path is at most one ``clk`` cycle
+long (section 9), so a copy taken at edge L can see changing registers only
+if ENABLE reaches its synchronizer's first flop by edge L+1. That flop may
+still resolve to 1 at L+1 but samples 0 at L+2, so the synchronized level is
+0 after L+3. The copy restarts the quiet count of seven cycles, so ACTIVE
+cannot rise before edge L+8, and such a copy is always abandoned, with four
+cycles of margin.
 
 The dirty flag lives in the APB domain. It is set by every accepted
 configuration write and by the APB reset, and cleared when ACTIVE, synchronized
@@ -450,18 +487,49 @@ later, because any configuration write sets the dirty flag and the next enable
 clears the tables.
 
 The sequencer sees the shards' status late, so it accounts for work that the
-status does not show yet. ``status_idle`` and ``status_ready`` reach it through
-the column pair and middle registers, and a tick, a clear or a request reaches
-a shard two cycles after the sequencer sees it. The status therefore shows a
-tick seven cycles after the tick, a request at most five cycles after its
-dispatch, and a clear six cycles after it starts. A quiet count of six cycles,
-restarted by each of them, holds IDLE low and keeps the sequencer waiting for
-``status_ready`` until the status is current. The stations, merge buffers, link
-registers and output buffers report through one register in the middle of
-the spine, all with the same delay, so a record that moves between them at one
-edge never shows as gone. A shard's last result reaches a station or a merge
-buffer one cycle before the shard's status can show it idle. The dispatcher's
-request credit counts also keep IDLE low until every credit has come back.
+status does not show yet. A tick, a clear or a request leaves its register in
+the core at edge 0 and passes the registers below. The table gives the edge
+at which each register first shows it, for a request to column 2 or 3.
+
+===============================  ====  =====  =======
+Register                         Tick  Clear  Request
+===============================  ====  =====  =======
+Tick, clear or dispatch          0     0      0
+Middle register                  1     1
+Request station                               1
+Column pair register             2     2
+Shard input register             3     3      2
+Held tick, ``status_ready``      4     4
+``status_idle``                  5            3
+Column pair status register      6     5      4
+Middle status register           7     6      5
+===============================  ====  =====  =======
+
+The sequencer reads the middle status registers, so the status is current
+from edge 7 for a tick, 6 for a clear and 5 for a request. The core sees a
+tick or a dispatch one edge after it is made and loads a quiet count at edge
+1. The tick itself holds IDLE low at edge 1, and the count must hold it low
+at edges 2 to 7, so it must still be nonzero after edges 1 to 6, which takes
+six cycles. A clear loads the count at edge 0, and the wait for
+``status_ready`` must not act on the middle register before edge 6, which
+again takes six cycles. A request takes four. The quiet count is seven
+cycles, one more than the longest need, and every tick, clear, dispatch and
+copy restarts it. Until it runs out, IDLE stays low and the sequencer does
+not act on ``status_ready``.
+
+The stations, merge buffers, link registers and output buffers report through
+one register in the middle of the spine, all with the same delay, so a record
+that moves between them at one edge never shows as gone. A shard's last
+result reaches a station or a merge buffer one cycle before the shard's
+status can show it idle. The dispatcher's request credit counts also keep
+IDLE low until every credit has come back.
+
+STATUS.IDLE is 1 only while the sequencer is in OFF and stays there. It is 0
+while ACTIVE is 1, because a STATUS read shows the core as it was about two
+``pclk`` cycles earlier, and a tick can still be made in the cycle after the
+synchronized ENABLE falls. It is 0 from the copy until the sequencer is back
+in OFF, so configuration writes are refused while a copy or a clear is in
+progress.
 
 4.3 Reset of one domain
 -----------------------
@@ -785,7 +853,7 @@ latency              isolated SYNs and ACKs to every shard with ticks stopped,
                      prints ``FIGURE latency_cycles`` (at most 16, 11 to 14
                      expected by column, section 2.2)
 backpressure         random ready on both egress links, nothing lost, duplicated
-                     or reordered within a shard
+                     or reordered within a shard on either link
 core_reset           ``rst_n`` alone in mid-traffic, outputs low within 4 cycles,
                      tables cleared, ACTIVE regained without software, PSLVERR on a
                      counter read, a descriptor and an APB access in the first

@@ -707,7 +707,6 @@ wire [7:0]    head_valid;
 wire [7:0]    head_kind;
 wire [2319:0] head_data;
 wire [7:0]    head_pop;
-wire [7:0]    head_sent;
 wire [7:0]    merge_empty;
 
 syncache_merge_buffer u_merge_buffer0 (
@@ -720,7 +719,6 @@ syncache_merge_buffer u_merge_buffer0 (
     .head_kind  (head_kind[0]),
     .head_data  (head_data[289:0]),
     .pop        (head_pop[0]),
-    .sent       (head_sent[0]),
     .credit     (merge_credit[0]),
     .empty      (merge_empty[0])
 );
@@ -735,7 +733,6 @@ syncache_merge_buffer u_merge_buffer1 (
     .head_kind  (head_kind[1]),
     .head_data  (head_data[579:290]),
     .pop        (head_pop[1]),
-    .sent       (head_sent[1]),
     .credit     (merge_credit[1]),
     .empty      (merge_empty[1])
 );
@@ -750,7 +747,6 @@ syncache_merge_buffer u_merge_buffer2 (
     .head_kind  (head_kind[2]),
     .head_data  (head_data[869:580]),
     .pop        (head_pop[2]),
-    .sent       (head_sent[2]),
     .credit     (merge_credit[2]),
     .empty      (merge_empty[2])
 );
@@ -765,7 +761,6 @@ syncache_merge_buffer u_merge_buffer3 (
     .head_kind  (head_kind[3]),
     .head_data  (head_data[1159:870]),
     .pop        (head_pop[3]),
-    .sent       (head_sent[3]),
     .credit     (merge_credit[3]),
     .empty      (merge_empty[3])
 );
@@ -780,7 +775,6 @@ syncache_merge_buffer u_merge_buffer4 (
     .head_kind  (head_kind[4]),
     .head_data  (head_data[1449:1160]),
     .pop        (head_pop[4]),
-    .sent       (head_sent[4]),
     .credit     (merge_credit[4]),
     .empty      (merge_empty[4])
 );
@@ -795,7 +789,6 @@ syncache_merge_buffer u_merge_buffer5 (
     .head_kind  (head_kind[5]),
     .head_data  (head_data[1739:1450]),
     .pop        (head_pop[5]),
-    .sent       (head_sent[5]),
     .credit     (merge_credit[5]),
     .empty      (merge_empty[5])
 );
@@ -810,7 +803,6 @@ syncache_merge_buffer u_merge_buffer6 (
     .head_kind  (head_kind[6]),
     .head_data  (head_data[2029:1740]),
     .pop        (head_pop[6]),
-    .sent       (head_sent[6]),
     .credit     (merge_credit[6]),
     .empty      (merge_empty[6])
 );
@@ -825,22 +817,18 @@ syncache_merge_buffer u_merge_buffer7 (
     .head_kind  (head_kind[7]),
     .head_data  (head_data[2319:2030]),
     .pop        (head_pop[7]),
-    .sent       (head_sent[7]),
     .credit     (merge_credit[7]),
     .empty      (merge_empty[7])
 );
 
 wire [7:0]   promo_pop;
 wire [7:0]   synack_pop;
-wire [7:0]   promo_sent;
-wire [7:0]   synack_sent;
 wire [291:0] promo_record;
 wire [291:0] synack_record;
 wire         promo_empty;
 wire         synack_empty;
 
-assign head_pop  = promo_pop | synack_pop;
-assign head_sent = promo_sent | synack_sent;
+assign head_pop = promo_pop | synack_pop;
 
 syncache_egress u_promo_egress (
     .clk       (clk),
@@ -852,7 +840,6 @@ syncache_egress u_promo_egress (
     .ready     (promo_ready),
     .valid     (promo_valid),
     .data      (promo_record),
-    .sent      (promo_sent),
     .empty     (promo_empty)
 );
 
@@ -866,7 +853,6 @@ syncache_egress u_synack_egress (
     .ready     (synack_ready),
     .valid     (synack_valid),
     .data      (synack_record),
-    .sent      (synack_sent),
     .empty     (synack_empty)
 );
 

@@ -33,14 +33,15 @@ module syncache_control (
     output reg          clear
 );
 
-localparam [2:0] STATE_OFF    = 3'd0;
-localparam [2:0] STATE_LOAD   = 3'd1;
-localparam [2:0] STATE_DECIDE = 3'd2;
-localparam [2:0] STATE_WAIT   = 3'd3;
-localparam [2:0] STATE_ON     = 3'd4;
+localparam [2:0] STATE_OFF     = 3'd0;
+localparam [2:0] STATE_LOAD    = 3'd1;
+localparam [2:0] STATE_DECIDE  = 3'd2;
+localparam [2:0] STATE_WAIT    = 3'd3;
+localparam [2:0] STATE_ON      = 3'd4;
+localparam [2:0] STATE_ABANDON = 3'd5;
 
-// Cycles for a request, a tick or a clear to show in the shards' status
-localparam [2:0] QUIET_CYCLES = 3'd6;
+// Six cycles cover the slowest status path, plus one of margin (see Idle)
+localparam [2:0] QUIET_CYCLES  = 3'd7;
 
 // ===========================================================================
 // Enable
@@ -59,7 +60,8 @@ syncache_synchronizer #(.WIDTH(1)) u_enable_sync (
 // ===========================================================================
 
 // The APB registers hold still while ENABLE is 1, so the copy is taken
-// under the synchronized enable level alone.
+// under the synchronized enable level alone. An APB reset breaks this,
+// and the sequencer then drops the copy (see Sequencer).
 reg [2:0] state;
 
 wire copy_load = (state == STATE_LOAD) & enable_sync;
@@ -98,6 +100,17 @@ assign isn_key     = isn_key_copy;
 // Sequencer
 // ===========================================================================
 
+// An APB reset changes ENABLE and the registers at the same pclk edge, so a
+// copy taken just after that edge can be torn. Each crossing path is bounded
+// at one clk cycle, so if the copy at edge L sees a changing register, the
+// falling ENABLE reaches the synchronizer by edge L+1. It may still resolve
+// to 1 there, is sampled as 0 at L+2 and shows at the output after L+3. The
+// copy restarts the quiet count, so ACTIVE rises no earlier than L+8, and a
+// fall of the synchronized enable at any point until then drops the copy.
+//
+// A copy whose enable falls before ACTIVE is never used. The sequencer
+// waits in ABANDON for any clear that it started to finish, then goes off,
+// and the next enable takes a new copy.
 reg [2:0] quiet;
 reg [2:0] state_next;
 
@@ -113,17 +126,22 @@ always @(*) begin
             state_next = enable_sync ? STATE_DECIDE : STATE_OFF;
         end
         STATE_DECIDE: begin
-            state_next = enable_sync ? STATE_WAIT : STATE_OFF;
+            state_next = enable_sync ? STATE_WAIT : STATE_ABANDON;
         end
         STATE_WAIT: begin
             if (!enable_sync) begin
-                state_next = STATE_OFF;
+                state_next = STATE_ABANDON;
             end else if ((quiet == 3'd0) & shards_ready) begin
                 state_next = STATE_ON;
             end
         end
         STATE_ON: begin
             if (!enable_sync) begin
+                state_next = STATE_OFF;
+            end
+        end
+        STATE_ABANDON: begin
+            if ((quiet == 3'd0) & shards_ready) begin
                 state_next = STATE_OFF;
             end
         end
@@ -141,15 +159,21 @@ wire clear_start = (state == STATE_DECIDE) & enable_sync & dirty_copy;
 // Idle
 // ===========================================================================
 
-// Tick and clear reach a shard through two registers (middle and column
-// pair), a request through the station at most, and shards_ready and
-// shards_idle come back through two more (column pair and middle). A shard's
-// reply to a pulse seen here therefore arrives late: shards_idle falls seven
-// edges after a tick and at most five after a dispatch, and shards_ready
-// falls six edges after clear_start. The quiet count restarts on each of them
-// and holds IDLE low and the wait for ready for six cycles, which covers
-// every one of these gaps, so neither ever acts on status from before the
-// pulse. Six is the least count that covers the tick.
+// The shards' status comes back late. Counting the edge at which the pulse
+// leaves its register here as 0, the delays are:
+//
+//   tick      middle 1, pair 2, shard input 3, held tick 4, status 5,
+//             pair 6, middle 7
+//   clear     middle 1, pair 2, shard input 3, ready falls 4, pair 5,
+//             middle 6
+//   request   station 1, shard input 2, status 3, pair 4, middle 5
+//
+// The tick is seen here one edge late and the quiet count loads at edge 1,
+// while ~tick holds IDLE low at that edge. IDLE must stay low up to edge 7,
+// so the count must still be nonzero after edges 1 to 6, which needs 6. The
+// clear loads the count at edge 0, and the wait for ready must not read the
+// stale status after edges 0 to 5, which also needs 6. A request needs 4.
+// The count is 7 for one cycle of margin.
 //
 // Once the status shows a request, the shard holds it busy until its last
 // result has left the result queue, and that result is then in a station or
@@ -159,8 +183,16 @@ wire clear_start = (state == STATE_DECIDE) & enable_sync & dirty_copy;
 // dispatcher counts it in pipeline_empty, so IDLE also waits for every
 // credit to be home.
 //
+// IDLE is 1 only while the sequencer stays off. It is low while active, so
+// that a STATUS read just after ENABLE is cleared, which sees the core as it
+// was two pclk cycles before, cannot show IDLE ahead of the last tick. It is
+// low from the copy until the sequencer is off again, so configuration
+// writes are refused while a copy or a clear is in progress.
+//
 // IDLE resets to 1, because a core in reset holds no work and configuration
 // writes stay open during it.
+wire resting = (state == STATE_OFF) & (state_next == STATE_OFF);
+
 always @(posedge clk) begin
     if (!rst_n) begin
         state  <= STATE_OFF;
@@ -172,8 +204,8 @@ always @(posedge clk) begin
         state  <= state_next;
         active <= state_next == STATE_ON;
         clear  <= clear_start;
-        idle   <= pipeline_empty & shards_idle & (quiet == 3'd0) & ~tick & ~clear;
-        if (tick | clear_start | dispatched) begin
+        idle   <= resting & pipeline_empty & shards_idle & (quiet == 3'd0) & ~tick;
+        if (tick | clear_start | dispatched | copy_load) begin
             quiet <= QUIET_CYCLES;
         end else if (quiet != 3'd0) begin
             quiet <= quiet - 3'd1;

@@ -15,7 +15,6 @@ module syncache_egress (
     output wire          valid,
     output wire [291:0]  data,
 
-    output reg  [7:0]    sent,
     output wire          empty
 );
 
@@ -195,29 +194,6 @@ end
 
 assign valid = output_valid;
 assign data  = output_data;
-
-// ===========================================================================
-// Transfers back to the merge
-// ===========================================================================
-
-// Each port transfer returns its shard number to the merge buffers, through
-// one register at each end of the wire.
-reg       output_sent;
-reg [2:0] output_sent_shard;
-
-always @(posedge clk) begin
-    if (!rst_n) begin
-        output_sent <= 1'b0;
-        sent        <= 8'd0;
-    end else begin
-        output_sent <= output_valid & ready;
-        sent        <= output_sent ? 8'd1 << output_sent_shard : 8'd0;
-    end
-end
-
-always @(posedge clk) begin
-    output_sent_shard <= output_data[283:281];
-end
 
 assign empty = ~link_valid & ~spare_valid & ~output_valid & ~skid_valid;
 

@@ -14,7 +14,6 @@ module syncache_merge_buffer (
     output reg          head_kind,
     output wire [289:0] head_data,
     input  wire         pop,
-    input  wire         sent,
 
     output reg          credit,
     output wire         empty
@@ -83,32 +82,7 @@ always @(posedge clk) begin
     end
 end
 
-assign empty = count == 2'd0;
-
-// ===========================================================================
-// Order across the links
-// ===========================================================================
-
-// Results of one shard must leave in their own order across both links, and
-// each link keeps its results in order. A head is therefore offered only
-// while no earlier result of this shard is still on the other link, between
-// the arbiter and the port. The count falls when the port transfer comes
-// back from the east end, a few cycles late, which only holds a head longer.
-reg [2:0] outstanding;
-reg       outstanding_kind;
-
-always @(posedge clk) begin
-    if (!rst_n) begin
-        outstanding      <= 3'd0;
-        outstanding_kind <= 1'b0;
-    end else begin
-        outstanding <= outstanding + {2'd0, pop} - {2'd0, sent};
-        if (pop) begin
-            outstanding_kind <= head_kind;
-        end
-    end
-end
-
-assign head_valid = ~empty & ((outstanding == 3'd0) | (outstanding_kind == head_kind));
+assign empty      = count == 2'd0;
+assign head_valid = ~empty;
 
 endmodule
