@@ -20,6 +20,8 @@ module syncache_tb;
   localparam int APB_TIMEOUT    = 400;    // pclk cycles
   localparam longint WAIT_TIMEOUT   = 20000;  // clk cycles
   localparam int LATENCY_BOUND  = 16;
+  localparam int LATENCY_LOW    = 11;     // uncontended latency over the columns
+  localparam int LATENCY_HIGH   = 14;
   localparam int MAX_ERRORS     = 10;
   localparam int TIMER_BUCKET   = 255;    // kept for entries that are left to retransmit
 
@@ -214,6 +216,8 @@ module syncache_tb;
 
   int     latency_max        = 0;
   int     latency_count      = 0;
+  int     latency_low  [SHARDS][2] = '{default: '{default: 1000}};
+  int     latency_high [SHARDS][2] = '{default: '{default: 0}};
   bit     timer_window_check = 1'b1;
   longint timer_lateness_max = 0;
   longint results_checked    = 0;
@@ -312,6 +316,10 @@ module syncache_tb;
     latency_count++;
     if (latency > latency_max)
       latency_max = latency;
+    if (latency < latency_low[shard][promotion])
+      latency_low[shard][promotion] = latency;
+    if (latency > latency_high[shard][promotion])
+      latency_high[shard][promotion] = latency;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -573,6 +581,7 @@ module syncache_tb;
   bit     flush_pending    = 1'b0;
   longint core_release     = 0;
   longint pclk_in_clk;
+  bit     idle_read        = 1'b0;    // STATUS.IDLE read as 1 with ENABLE at 0
 
   always @(negedge rst_n) begin
     if (cycle > 0) begin
@@ -679,6 +688,12 @@ module syncache_tb;
       promo_seen = -1;
     if (synack_transfer)
       synack_seen = -1;
+
+    // Nothing leaves after STATUS.IDLE was read with ENABLE at 0
+    if (idle_read && (promo_valid === 1'b1 || synack_valid === 1'b1)) begin
+      fail("egress valid after STATUS.IDLE was read as 1 with ENABLE at 0");
+      idle_read = 1'b0;
+    end
 
     // Valid and data held until the transfer
     if (!core_in_reset && !flush_pending) begin
@@ -829,6 +844,8 @@ module syncache_tb;
       fail($sformatf("APB access to %h returned unknown bits: pslverr %b prdata %h", address, error, rdata));
     if (!write && error === 1'b1 && rdata !== 32'h0)
       fail($sformatf("read of %h ended with PSLVERR but returned %h", address, rdata));
+    if (!write && address == REG_STATUS && error === 1'b0 && rdata[0] === 1'b1 && !shadow_ctrl[0])
+      idle_read = 1'b1;
   endtask
 
   function automatic bit is_config(logic [11:0] address);
@@ -883,6 +900,7 @@ module syncache_tb;
   // The enable bit, as the core will see it
   function automatic void control_written(bit enable);
     if (enable && !shadow_ctrl[0]) begin
+      idle_read    = 1'b0;
       shadow_ctrl  = 32'h1;
       core_take_copy();
       await_origin    = 1'b1;
@@ -1075,15 +1093,17 @@ module syncache_tb;
     descriptor_t syn;
     configure(0, 1, 3);
     enable();
+
+    // A SYN and an ACK to every shard in both phases of its issue slot
     for (int s = 0; s < SHARDS; s++)
-      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      for (int phase = 0; phase < 2; phase++) begin
         syn = syn_for(s, rng.below(BUCKETS));
+        wait_phase(phase);
         send(syn, 1'b0);
         wait_drained();
-        wait_cycles(7 + repeat_index);
+        wait_phase(1 - phase);
         send(ack_for(syn), 1'b0);
         wait_drained();
-        wait_cycles(10 + s);
       end
 
     // With TICK_PERIOD 0 and RTO 1, any tick would retransmit these at once
@@ -1111,6 +1131,34 @@ module syncache_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_BOUND)
       fail($sformatf("latency %0d cycles above the bound of %0d", latency_max, LATENCY_BOUND));
+
+    // The issue phase adds at most one cycle, and the two shards of a column
+    // (shard i and shard i + 4) have the same path
+    for (int link = 0; link < 2; link++)
+      for (int s = 0; s < SHARDS; s++) begin
+        $display("%s latency of shard %0d: %0d to %0d cycles", link ? "promotion" : "SYN-ACK", s,
+                 latency_low[s][link], latency_high[s][link]);
+        if (latency_low[s][link] < LATENCY_LOW || latency_high[s][link] > LATENCY_HIGH)
+          fail($sformatf("%s latency of shard %0d is %0d to %0d cycles, outside %0d to %0d",
+                         link ? "promotion" : "SYN-ACK", s, latency_low[s][link], latency_high[s][link],
+                         LATENCY_LOW, LATENCY_HIGH));
+        if (latency_high[s][link] - latency_low[s][link] > 1)
+          fail($sformatf("%s latency of shard %0d ranges from %0d to %0d cycles",
+                         link ? "promotion" : "SYN-ACK", s, latency_low[s][link], latency_high[s][link]));
+        if (s >= SHARDS / 2
+            && (latency_low[s][link] != latency_low[s - SHARDS / 2][link]
+                || latency_high[s][link] != latency_high[s - SHARDS / 2][link]))
+          fail($sformatf("%s latency of shard %0d is %0d to %0d cycles, of shard %0d in the same column %0d to %0d",
+                         link ? "promotion" : "SYN-ACK", s, latency_low[s][link], latency_high[s][link],
+                         s - SHARDS / 2, latency_low[s - SHARDS / 2][link], latency_high[s - SHARDS / 2][link]));
+      end
+  endtask
+
+  // Waits a few cycles and lands on a cycle of the given parity
+  task automatic wait_phase(int phase);
+    wait_cycles(8);
+    if (cycle % 2 != longint'(phase))
+      wait_cycles(1);
   endtask
 
   // Random and held backpressure on both egress links
@@ -1370,13 +1418,15 @@ module syncache_tb;
 
   // New configuration from a known tick phase. A core reset in between
   // restarts the tick generator, whose count over a pause is not specified.
-  task automatic restart(int tick_period, int rto, int retx_limit);
+  task automatic restart(int tick_period, int rto, int retx_limit, int release_parity = -1);
     wait_quiet();
     apb_write(REG_CTRL, 32'h0);
     wait_idle();
     #0.3;
     rst_n = 1'b0;
     wait_cycles(50);
+    if (release_parity >= 0 && cycle % 2 != longint'(release_parity))
+      wait_cycles(1);
     @(posedge clk);
     rst_n <= 1'b1;
     wait_cycles(1000);
@@ -1386,9 +1436,11 @@ module syncache_tb;
 
   // DR2: four SYNs in one bucket and one in another, all due together
   task automatic run_dr2();
-    int shard;
-    int bucket;
-    int other;
+    int          shard;
+    int          bucket;
+    int          other;
+    int          acked_bucket [4];
+    descriptor_t acked_entry  [SHARDS][4][WAYS];
     configure(400, 2, 2);
     enable();
     shard  = rng.below(SHARDS);
@@ -1406,27 +1458,85 @@ module syncache_tb;
       check_counter(CNT_RETRANSMIT, $sformatf("after tick %0d", k));
       check_counter(CNT_EXPIRE, $sformatf("after tick %0d", k));
     end
+    wait_drained();
     if (model.count[CNT_RETRANSMIT] != 10 || model.count[CNT_EXPIRE] != 5)
       fail("model did not give ten retransmits and five expiries");
+
+    // Due buckets of shard 0 that leave one half of every subtree of the
+    // bucket range empty in turn. Tick 2b + 2 retransmits the buckets whose
+    // bit b is 0, and the next tick expires them. Each set is sent after the
+    // previous one's expiry sweep, so no bucket holds more than two entries.
+    restart(700, 1, 1);
+    for (int b = 0; b < 8; b++) begin
+      wait_tick(2 * b + 1, 300);
+      for (int x = 0; x < BUCKETS; x++)
+        if (((x >> b) & 1) == 0)
+          send(syn_for(0, x), 1'b1);
+      wait_drained();
+    end
+    wait_tick(17, 300);
+    wait_drained();
+    if (model.count[CNT_RETRANSMIT] != 8 * BUCKETS / 2)
+      fail($sformatf("model gave %0d retransmits, not one for half of the buckets at each of eight ticks",
+                     model.count[CNT_RETRANSMIT]));
+
+    // Every way of four buckets in every shard is promoted after one to seven
+    // retransmits. Way w of bucket b takes its ACK after 1 + (w + 3b) mod 7.
+    restart(500, 1, 7);
+    bucket = rng.below(BUCKETS);
+    for (int b = 0; b < 4; b++)
+      acked_bucket[b] = (bucket + 64 * b) % BUCKETS;
+    wait_tick(1, 100);
+    for (int s = 0; s < SHARDS; s++)
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < WAYS; w++) begin
+          acked_entry[s][b][w] = syn_for(s, acked_bucket[b]);
+          send(acked_entry[s][b][w], 1'b1);
+        end
+    wait_drained();
+    for (int r = 1; r <= 7; r++) begin
+      wait_tick(1 + r, 250);
+      for (int s = 0; s < SHARDS; s++)
+        for (int b = 0; b < 4; b++)
+          for (int w = 0; w < WAYS; w++)
+            if (1 + (w + 3 * b) % 7 == r)
+              send(ack_for(acked_entry[s][b][w]), 1'b1);
+      wait_drained();
+      check_counter(CNT_PROMOTE, $sformatf("after the ACKs of retransmit %0d", r));
+    end
+    wait_tick(10, 100);
+    if (model.count[CNT_PROMOTE] != SHARDS * 4 * WAYS || model.count[CNT_RETRANSMIT] != SHARDS * 63
+        || model.count[CNT_EXPIRE] != 0)
+      fail("model did not promote every entry after its planned retransmits");
   endtask
 
   // DR3: a single-tuple SYN flood across several ticks
   task automatic run_dr3();
     int shard;
     int flood_bucket;
+    int full_bucket;
     int bucket;
     configure(400, 2, 3);
     enable();
-    shard        = rng.below(SHARDS);
+    shard        = 0;
     flood_bucket = rng.below(BUCKETS);
+    do
+      full_bucket = rng.below(BUCKETS);
+    while (full_bucket == flood_bucket);
+    $display("flood on shard %0d, bucket %0d, full bucket %0d", shard, flood_bucket, full_bucket);
     wait_tick(1, 200);
     for (int i = 0; i < 3; i++) begin
       do
         bucket = rng.below(BUCKETS);
-      while (bucket == flood_bucket);
+      while (bucket == flood_bucket || bucket == full_bucket);
       send(syn_for(shard, bucket), 1'b1);
     end
     send(syn_for((shard + 1) % SHARDS, rng.below(BUCKETS)), 1'b1);
+
+    // Under the flood the sweep gets every fourth slot, so the four due ways
+    // of this bucket are handled one slot group apart
+    for (int w = 0; w < WAYS; w++)
+      send(syn_for(shard, full_bucket), 1'b1);
     wait_drained();
 
     // The flood keeps the shard's request queue full across six ticks
@@ -1439,8 +1549,8 @@ module syncache_tb;
     $display("flood: %0d duplicates", model.count[CNT_DUPLICATE]);
     wait_tick(11, 200);
     check_counter(CNT_OVERRUN, "after the flood");
-    if (model.count[CNT_EXPIRE] != 5 || model.count[CNT_RETRANSMIT] != 15)
-      fail("model did not give fifteen retransmits and five expiries");
+    if (model.count[CNT_EXPIRE] != 9 || model.count[CNT_RETRANSMIT] != 27)
+      fail("model did not give 27 retransmits and nine expiries");
   endtask
 
   // DR4: configuration change against traffic in flight
@@ -1448,6 +1558,10 @@ module syncache_tb;
     descriptor_t old_syn [8];
     descriptor_t old_ack [8];
     descriptor_t syn;
+    int          outstanding;
+    int          refused;
+    logic [31:0] value;
+    logic        error;
     configure(0, 4, 3);
     enable();
 
@@ -1532,6 +1646,94 @@ module syncache_tb;
 
     // Wrongly kept entries would retransmit within these ticks
     wait_cycles(1500);
+
+    // A due entry in every bucket of every shard, and a disable just after
+    // the tick that finds them
+    wait_quiet();
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+    configure(4000, 1, 1);
+    enable();
+    wait_tick(1, 100);
+    for (int b = 0; b < BUCKETS; b++)
+      for (int s = 0; s < SHARDS; s++)
+        send(syn_for(s, b), 1'b1);
+    wait_drained();
+    wait_tick(2, 1);
+    outstanding = expected_total();
+    while (expected_total() == outstanding)
+      @(posedge clk);
+    apb_write(REG_CTRL, 32'h0);
+
+    // Configuration stays closed until the sweep has sent its last retransmit
+    refused = 0;
+    while (expected_total() > 0) begin
+      apb_access(1'b1, REG_RTO, 32'h9, value, error);
+      if (error === 1'b1)
+        refused++;
+      else begin
+        if (expected_total() > 0)
+          fail($sformatf("RTO write accepted with %0d retransmits still to leave", expected_total()));
+        shadow_write(REG_RTO, 32'h9);
+      end
+      apb_read(REG_STATUS, value, error);
+      if (value[0] === 1'b1 && expected_total() > 0)
+        fail($sformatf("STATUS.IDLE read as 1 with %0d retransmits still to leave", expected_total()));
+    end
+    $display("%0d configuration writes refused while the sweep ran", refused);
+    if (refused == 0)
+      fail("the sweep ended before a configuration write was tried");
+    wait_idle();
+    wait_cycles(300);
+
+    // A tick held behind a stalled sweep at the disable. The retransmits of
+    // the first 40 buckets fill every result buffer on the way to the held
+    // link, and the sweep ends with expiries, so the rest of the design is
+    // already empty when shard 0 takes the held tick. The reset release parity, the link release and the poll
+    // start change from round to round, so the held tick meets every pclk phase.
+    timer_window_check = 1'b0;
+    for (int round = 0; round < 20; round++) begin
+      if (round % 10 == 0)
+        restart(300, 1, 2, round / 10);
+      else
+        enable();
+      wait_tick(1, 100);
+      for (int b = 0; b < 32; b++)
+        send(syn_for(0, 128 + b), 1'b1);
+      wait_drained();
+      wait_tick(3, 100);
+      for (int b = 0; b < 40; b++)
+        send(syn_for(0, b), 1'b1);
+      wait_drained();
+      wait_tick(4, -30);
+      synack_mode = READY_HELD;
+      wait_tick(5, 30);
+      apb_write(REG_CTRL, 32'h0);
+      wait_cycles(2 * ((round / 2) % 5));
+      synack_mode = READY_ALWAYS;
+      poll_idle(round % 2);
+    end
+  endtask
+
+  // STATUS read in every second pclk cycle until IDLE with nothing outstanding
+  task automatic poll_idle(bit skip_edge);
+    logic [31:0] status;
+    logic        error;
+    longint      start;
+    start = cycle;
+    @(posedge pclk);
+    if (skip_edge)
+      @(posedge pclk);
+    do begin
+      apb_access(1'b0, REG_STATUS, 32'h0, status, error, 1'b1);
+      if (status[0] === 1'b1 && expected_total() > 0)
+        fail($sformatf("STATUS.IDLE read as 1 with %0d results still to leave", expected_total()));
+      if (cycle - start > WAIT_TIMEOUT) begin
+        fail($sformatf("STATUS.IDLE did not rise, STATUS %h", status));
+        report_outstanding();
+        finish_fail();
+      end
+    end while (status[0] !== 1'b1 || expected_total() > 0);
   endtask
 
   // DR5: a bucket filled over more than 64 ticks
@@ -1612,6 +1814,8 @@ module syncache_tb;
       "backpressure": watchdog_cycles = 40000;
       "dr5":          watchdog_cycles = 30000;
       "dr1":          watchdog_cycles = 60000;
+      "dr2":          watchdog_cycles = 40000;
+      "dr4":          watchdog_cycles = 80000;
       default:        watchdog_cycles = 25000;
     endcase
 
