@@ -145,8 +145,14 @@ end
 
 // The output register drives the port from its flops, and the skid entry
 // takes the record that arrives while the port holds the output register.
-// The ready input comes late in the cycle, so it only picks what the two
-// entries load and sets their valid bits.
+// The port budgets count from the registers' mean clock arrival. The output
+// register therefore runs on the free clock, since a gated branch of the
+// tree reaches its registers well after the mean, and it holds its record
+// through its data input. The skid entry's clock gate opens on registered
+// state alone, whenever the entry may load, because a clock gate's enable is
+// timed against the gate's own clock, which runs ahead of that mean. The
+// late ready input thus only picks between the new record and the held one
+// at the data inputs and sets the valid bits.
 reg         output_valid;
 reg [291:0] output_data;
 reg         skid_valid;
@@ -155,31 +161,27 @@ reg [291:0] skid_data;
 assign output_room = ~skid_valid;
 
 wire arrive      = link_valid & ~skid_valid;
-wire output_load = (~output_valid | ready) & (skid_valid | arrive);
-wire skid_load   = arrive & output_valid & ~ready;
-wire output_clk;
+wire output_open = skid_valid | arrive;
+wire skid_open   = arrive & output_valid;
+wire output_load = (~output_valid | ready) & output_open;
+wire skid_load   = skid_open & ~ready;
 wire skid_clk;
-
-syncache_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-);
 
 syncache_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_open),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
 );
 
-always @(posedge output_clk) begin
-    output_data <= skid_valid ? skid_data : link_data;
+wire [291:0] output_next = skid_valid ? skid_data : link_data;
+
+always @(posedge clk) begin
+    output_data <= output_load ? output_next : output_data;
 end
 
 always @(posedge skid_clk) begin
-    skid_data <= link_data;
+    skid_data <= skid_load ? link_data : skid_data;
 end
 
 always @(posedge clk) begin
