@@ -103,10 +103,14 @@ set_output_delay {*}$scan_apb_outside -min 0   [get_ports {scan_out[11]}]
 # Layout alone leaves scan_en free, so that shift paths get hold repair. It
 # changes only in shift, where both clocks run at 10 ns, so its setup there
 # gets ten core cycles. Sign-off holds it at 0 in func and times it at 10 ns
-# in shift, so neither mode sees these two lines.
+# in shift, so neither mode sees these lines. Its setup into chain 11, on
+# pclk, is left to that shift timing: the multicycle counts core cycles and
+# the pclk synchronizers' crossing bounds would otherwise claim the path,
+# while its hold to pclk stays checked at the common edge.
 if {$sdc_mode eq "layout"} {
-    set_multicycle_path -setup 10 -from [get_ports scan_en]
-    set_multicycle_path -hold  9  -from [get_ports scan_en]
+    set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ===========================================================================
