@@ -126,11 +126,11 @@ proc read_constraints {} {
 # Every stage after the floorplan starts from the database of the one
 # before it.
 proc load_stage {stage} {
-    global build_dir platform barred_cells signal_layers
+    global build_dir platform barred_cells signal_layers clock_layers
     read_db $build_dir/$stage.odb
     read_constraints
     source $platform/setRC.tcl
-    set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set_dont_use $barred_cells
 }
 

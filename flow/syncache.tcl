@@ -83,3 +83,53 @@ set scan_band               10.0
 set place_density        0.60
 set place_options        {}
 set place_setup_margin   0
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+# The shards' timing views give the tree builder their insertion delay, so
+# it drives each shard's clock pin that much ahead of the top's registers,
+# and the shard's port registers line up with the top's facing registers.
+#
+# The tree spans 1,150 um from the clock pin on the west edge. With RVT
+# buffers and wires priced on M5 it reached 1.28 ns at the top's registers,
+# and the 5% derate on that latency took about 150 ps from every port path.
+# LVT buffers and trunks on M5 to M7 brought it to about 0.8 ns.
+set clock_wire_layer     M7
+set clock_layers         {M5 M7}
+set cts_root_buffer      BUFx24_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_cluster_size     20
+set cts_cluster_diameter 30
+set cts_max_slew         50
+set cts_max_skew         30
+set cts_setup_margin     20
+set cts_hold_margin      5
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+
+# M5 and M6 carry no cell pins, so they keep a smaller reserve than the
+# layers that pin access crowds. M7 takes the spine's long buses beside the
+# supply stripes.
+set route_adjustment        0.25
+set route_layer_adjustments {M5 0.15 M6 0.15}
+set route_knot_rounds       3
+set route_setup_margin      10
+set route_hold_margin       5
+set routed_hold_margin      5
+
+# ===========================================================================
+# Finishing
+# ===========================================================================
+
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavour
+    }
+}
+set timing_modes  {func shift}
+set picture_width 800

@@ -89,6 +89,7 @@ set place_setup_margin   0
 # ===========================================================================
 
 set clock_wire_layer     M5
+set clock_layers         {M2 M6}
 set cts_root_buffer      BUFx12f_ASAP7_75t_R
 set cts_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_cluster_size     20
