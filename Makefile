@@ -21,7 +21,7 @@ SIGNOFF_RUN   = signoff run -j $(THREADS)
 CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
-        equiv early signoff ci ci-signoff ci-flow ci-equiv ci-early \
+        equiv early signoff checks check-cases ci ci-signoff ci-flow ci-equiv ci-early \
         ci-floorplan clean FORCE
 
 # ===========================================================================
@@ -169,9 +169,59 @@ early: $(BUILD_ROOT)/syncache_shard/place.odb $(BUILD_ROOT)/syncache/synth/synca
 	$(SIGNOFF_RUN) signoff/syncache_shard.toml --early $(BUILD_ROOT)/syncache_shard/place.def --out $(BUILD_ROOT)/signoff/syncache_shard.early
 	$(SIGNOFF_RUN) signoff/syncache.toml --early $(BUILD_ROOT)/syncache/synth/syncache.v --out $(BUILD_ROOT)/signoff/syncache.early
 
+# Both levels are judged even when the first fails, and the own checks run
+# after them, so that every miss of a run is seen.
 signoff: $(BUILD_ROOT)/syncache_shard/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
-	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard
-	$(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache
+	@status=0; \
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard || status=1; \
+	$(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# ===========================================================================
+# Own checks
+# ===========================================================================
+
+# What sign-off does not measure: scan shift through every chain, reset in
+# four-state simulation, floorplan and scan targets, threshold mix and
+# keep-out, and flat timing of the top with its eight shards
+CHECKS_DIR = $(BUILD_ROOT)/checks
+CHECK_ENV  = BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR='$(PNR)' SIM='$(SIM)'
+CHECK_RUNS = scan_shift_syncache_shard scan_shift_syncache reset_x floorplan_syncache_shard floorplan_syncache \
+             targets_syncache_shard targets_syncache flat_timing
+
+checks: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for check in $(CHECK_RUNS); do \
+	    echo "own check $$check"; \
+	    $(MAKE) --no-print-directory check-$$check > $(CHECKS_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    grep -h "^[a-z_]*: \|^check_floorplan\|^utilization" $(CHECKS_DIR)/$$check.log | tail -n 3; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+check-scan_shift_%:
+	$(CHECK_ENV) scripts/scan_shift $* --work $(CHECKS_DIR)/scan_shift_$*
+
+check-reset_x:
+	$(CHECK_ENV) RESET_X_WORK=$(CHECKS_DIR)/reset_x scripts/reset_x
+
+check-floorplan_%:
+	$(call level_env,$*) $(PNR) scripts/check_floorplan.tcl
+
+check-targets_%:
+	$(CHECK_ENV) scripts/check_targets $*
+
+check-flat_timing:
+	$(CHECK_ENV) $(PNR) scripts/flat_timing.tcl
+
+# Each own check against inputs broken on purpose, which it must fail
+check-cases: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
+	@for script in tests/cases/*/run.sh; do \
+	    echo "cases of $$(basename $$(dirname $$script))"; \
+	    $(CHECK_ENV) bash $$script || exit 1; \
+	done
 
 all: signoff
 
@@ -182,8 +232,8 @@ all: signoff
 ci: ci-signoff ci-flow ci-equiv ci-early ci-floorplan
 
 ci-signoff:
-	$(SIGNOFF_RUN) signoff/syncache.toml --only lock,design,bench$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache.ci
-	$(SIGNOFF_RUN) signoff/syncache_shard.toml --only lock,design,bench$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache_shard.ci
+	$(SIGNOFF_RUN) signoff/syncache.toml --only lock,design,bench,coverage$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache.ci
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml --only lock,design,bench,coverage$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache_shard.ci
 
 ci-flow:
 	$(MAKE) place DESIGN=syncache_shard
