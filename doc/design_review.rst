@@ -16,7 +16,8 @@ with a failing case. The plan was fixed as stated below, and no target was
 relaxed. Cases DR1 to DR7 come from the first reading. Cases R2-1 to R2-3 come
 from a second reading of the fixed plan, which looked at the resets and mode
 changes. Case L1 was found by the first placement of the top and changed the
-top's microarchitecture. Sections named below are those of the Asyut-SYNC specification.
+top's microarchitecture. Cases R3-1 to R3-8 come from a third reading, of the
+specification and RTL after that change. Sections named below are those of the Asyut-SYNC specification.
 
 2 Findings
 ==========
@@ -164,11 +165,76 @@ bench run (``+test`` name) or flow run that covers it.
      - The merge is placed in the spine, with result stations for columns 0
        and 3, a link register and a two-entry output buffer per link, middle
        and column-pair registers for the long one-cycle signals, and a quiet
-       count of six cycles before the delayed shard status is trusted
+       count before the delayed shard status is trusted (seven cycles since
+       R3-1)
        (sections 2.1 and 2.2). The uncontended latency became 11 to 14
        cycles by column.
      - ``latency``, ``workload``, ``backpressure``, ``dr4``; placement and
-       global route of the top (runs r03 and r04)
+       global route of the top (run r03)
+
+   * - R3-1
+     - A tick reaches a shard through the middle and column-pair registers,
+       and its status comes back through two more, seven edges in all. The
+       quiet count of six let STATUS.IDLE rise one cycle before the sweep
+       of that tick showed in the shards' status.
+     - medium
+     - The quiet count is seven, one cycle over the slowest status path
+       (section 4.2).
+     - ``dr4`` (a tick held behind a stalled sweep, met at every ``pclk``
+       phase)
+   * - R3-2
+     - A configuration write accepted while the core was copying could set
+       the dirty flag after the copy had sampled it, so the next enable kept
+       tables made under the old keys.
+     - medium
+     - STATUS.IDLE is 1 only while the sequencer rests in OFF, so
+       configuration writes are refused from the copy until the sequencer is
+       off again (section 4.2).
+     - ``dr4``
+   * - R3-3
+     - A ``rst_n`` pulse shorter than the distributed reset's path could end
+       before the shards saw it, so the top left reset while a shard still
+       ran.
+     - medium
+     - Each reset must be held low for at least 40 ns (section 4.4).
+     - ``core_reset``, ``reset_access``
+   * - R3-4
+     - The rule that results leave in order across the two egress links made
+       a result wait for the other link, up to 17 cycles, above the latency
+       bound of 16.
+     - medium
+     - Order is kept on each link only, and is free across the links
+       (section 4.5 of the interface).
+     - ``latency``, ``backpressure``
+   * - R3-5
+     - In columns 0 and 3 the result credits limit issue to one operation in
+       three cycles under a flood, and the sweep bound of TICK_PERIOD / 8
+       did not hold there.
+     - low
+     - The bound is TICK_PERIOD / 12 where the credits limit issue
+       (section 3.4).
+     - ``dr3``
+   * - R3-6
+     - The workload's throughput margin depended on how closely each ACK
+       followed its SYN, which the plan did not state.
+     - low
+     - The ACK spacing of the workload is stated in the specification.
+     - ``workload`` (``FIGURE rx_per_kcycle``)
+   * - R3-7
+     - An APB reset changes ENABLE and the registers at the same ``pclk``
+       edge, so a copy taken just after it could hold some old and some
+       reset values.
+     - medium
+     - A copy whose synchronized enable falls before ACTIVE rises is dropped
+       in the ABANDON state, which waits for any clear that it started, and
+       the next enable takes a new copy (section 4.2).
+     - ``apb_reset``
+   * - R3-8
+     - The keep-out's place was given in absolute coordinates, which moved
+       off the die's southeast corner when the die was resized.
+     - low
+     - The keep-out is derived from the die's corner (section 5).
+     - floorplan check of both levels
 
 3 Checks without a fault
 ========================

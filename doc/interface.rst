@@ -363,7 +363,9 @@ links. No new tick is made, and the shard finishes the tick that it holds.
 Entries are kept. STATUS.ACTIVE falls, and STATUS.IDLE rises once the
 ingress, the hash and dispatch stages, the stations, every shard's request
 queue, pipeline, sweep work, held tick and result queue, the merge buffers and
-the egress registers are all empty.
+the egress registers are all empty. STATUS.IDLE is 0 while ACTIVE is 1 and
+from the copy until a copy or clear is finished or abandoned, so that no
+configuration write is accepted while the core may still read the registers.
 
 Ticks are made every TICK_PERIOD cycles of ``clk`` while STATUS.ACTIVE is 1.
 
