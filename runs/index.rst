@@ -22,7 +22,16 @@ r01    syncache_shard  placement        -55.5     -25,786     n/a       n/a     
 r01    syncache_shard  trial route      -23.2     -35         n/a       61        n/a    n/a
 r02    syncache_shard  placement        +108.3    0           +6.1      n/a       n/a    3,737
 r03    syncache        placement        -490      -1,075,000  n/a       2,813     n/a    n/a
+r04    syncache        placement        +61.6     0           +13.4     n/a       n/a    n/a
+r05    syncache_shard  sign-off         +117.8    0           +8.2      4 edges   0      4,136
+r06    syncache        clock tree       +22.8     0           +4.9      n/a       n/a    n/a
+r06    syncache        detailed route   +24.6     0           -4.0      329 edges 0      n/a
+r07    syncache        sign-off         +17.5     0           -5.7      230 edges 0      10,258
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
+
+The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
+for the egress change. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 2 Records
 =========
@@ -32,3 +41,11 @@ The records are kept one file per run:
 - ``r01_shard_first_place.rst``
 - ``r02_shard_scan_enable.rst``
 - ``r03_top_first_place.rst``
+- ``r04_top_rework_place.rst``
+- ``r05_shard_routed.rst``
+- ``r06_top_clock_tree.rst``
+- ``r07_first_signoff.rst``
+
+Overflow from run r05 on is the number of global-route edges over the
+adjusted capacity, and DRC is the router's count; the decks' own result is
+in each record.

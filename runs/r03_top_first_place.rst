@@ -44,7 +44,7 @@ each egress, and registers on the long one-cycle signals.
 ===================  ===========  ==========
 Figure               No zones     Egress held
 ===================  ===========  ==========
-WNS setup (ps)       -509                         -490
+WNS setup (ps)       -509         -490
 Overflow (tracks)    213          2,813
 Cells                n/a          51,268
 ===================  ===========  ==========

@@ -39,6 +39,11 @@ reason = "the chains are stitched by location after global placement, and the RT
 
 # Supply feed points: the crossings of the top's M7 straps (10.8 um apart,
 # VSS 1.088 um east of VDD) with the shard's M6 supply pins
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "every shard carries scan_mode in the common scan interface; the shard has no synchronizer or asynchronous reset for it to hold, so nothing inside reads it"
+
 [power]
 sources.VDD = [
     ["M6",   5.400,   1.977], ["M6",  16.200,   1.977], ["M6",  27.000,   1.977], ["M6",  37.800,   1.977], ["M6",  48.600,   1.977], ["M6",  59.400,   1.977], ["M6",  70.200,   1.977], ["M6",  81.000,   1.977],
