@@ -63,7 +63,8 @@
       "+test=dr2",
       "+test=dr3",
       "+test=dr4",
-      "+test=dr5"
+      "+test=dr5",
+      "+test=models"
     ]
   },
   "spec": "doc/plan.rst",

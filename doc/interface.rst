@@ -376,6 +376,14 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own domain. Internal logic leaves reset a few cycles after the port rises.
 Each reset must be held low for at least 40 ns.
 
+At power-up every flip-flop holds an arbitrary value until the reset of its
+domain acts. The core reset acts at the third rising edge of ``clk`` after
+``rst_n`` falls, so ``rx_ready``, ``promo_valid`` and ``synack_valid`` are 0
+from that edge on. Before it their values are undefined, and a transfer that
+they show at one of the first three edges carries nothing. The APB outputs are
+defined in the same way from the third rising edge of ``pclk`` after
+``presetn`` falls.
+
 ============  ===================================================================
 Reset         What it does
 ============  ===================================================================

@@ -6,7 +6,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-TESTS="workload latency backpressure core_reset apb_reset reset_access dr1 dr2 dr3 dr4 dr5"
+TESTS="workload latency backpressure core_reset apb_reset reset_access dr1 dr2 dr3 dr4 dr5 models"
 FILES=tb/syncache_tb.f
 
 # SIM names the four-state simulator's command, which takes a file list

@@ -197,6 +197,44 @@ package syncache_ref;
       end
     endfunction
 
+    // Input bits to flip so that H[26:0] stays the same, which gives a
+    // second tuple with the bucket and fingerprint of the first
+    function bit twin_flips(bit [191:0] key, output bit [159:0] flips);
+      bit [26:0]  value;
+      bit [159:0] mask;
+      bit [26:0]  twin_value [27];
+      bit [159:0] twin_mask  [27];
+      bit         twin_used  [27];
+      bit         placed;
+      flips = '0;
+      for (int b = 0; b < 27; b++)
+        twin_used[b] = 1'b0;
+      for (int i = 16; i < 64; i++) begin
+        value   = key[i + 1 +: 27];
+        mask    = '0;
+        mask[i] = 1'b1;
+        placed  = 1'b0;
+        for (int b = 26; b >= 0; b--) begin
+          if (!placed && value[b]) begin
+            if (twin_used[b]) begin
+              value ^= twin_value[b];
+              mask  ^= twin_mask[b];
+            end else begin
+              twin_value[b] = value;
+              twin_mask[b]  = mask;
+              twin_used[b]  = 1'b1;
+              placed        = 1'b1;
+            end
+          end
+        end
+        if (!placed) begin
+          flips = mask;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     // Input bits to flip so that H[10:0] changes by the given amount
     function bit flips_for(bit [10:0] change, output bit [159:0] flips);
       bit [10:0] value;
@@ -383,6 +421,23 @@ package syncache_ref;
       count[CNT_INSERT]++;
       result = result_of(shard, bucket, way, d.tsval);
       return 1'b1;
+    endfunction
+
+    // Drops the entry of a tuple without counting anything, for entries
+    // whose timer the bench follows by itself
+    function void forget(descriptor_t d);
+      bit [31:0] hash;
+      int        shard;
+      int        bucket;
+      hash   = hash_of(d);
+      shard  = int'(hash[2:0]);
+      bucket = int'(hash[10:3]);
+      for (int w = 0; w < ways; w++)
+        if (table_entry[shard][bucket][w].valid
+            && table_entry[shard][bucket][w].raddr    == d.raddr
+            && table_entry[shard][bucket][w].rport    == d.rport
+            && table_entry[shard][bucket][w].listener == d.listener)
+          free_way(shard, bucket, w);
     endfunction
 
     // One tick taken by one shard. Retransmits are appended in bucket and

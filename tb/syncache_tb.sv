@@ -24,6 +24,9 @@ module syncache_tb;
   localparam int LATENCY_HIGH   = 14;
   localparam int MAX_ERRORS     = 10;
   localparam int TIMER_BUCKET   = 255;    // kept for entries that are left to retransmit
+  localparam real RESET_WIDTH_NS = 40.0;  // shortest reset pulse
+  localparam int RESET_EFFECT_EDGES = 3;  // clk edge at which a core reset acts
+  localparam int TICK_SWEEP     = 38;     // SYN offsets tried around a tick
 
   // Register map
   localparam logic [11:0] REG_CTRL        = 12'h000;
@@ -222,6 +225,20 @@ module syncache_tb;
   longint timer_lateness_max = 0;
   longint results_checked    = 0;
 
+  // Entries whose timer the bench follows by itself, because their SYN
+  // meets a tick or the ticks come faster than the shard takes them
+  typedef struct {
+    result_t data;        // SYN-ACK of the insert
+    int      near_tick;   // nominal tick closest to the SYN
+    int      seen;        // retransmits seen
+    int      last_tick;   // tick of the last retransmit
+    bit      done;
+  } free_entry_t;
+
+  free_entry_t free_entries [$];
+  bit          free_timing = 1'b1;   // hold their retransmits to tick windows
+  int          free_offsets [int];   // SYNs by shard and offset from their tick
+
   function automatic int expected_total();
     int total;
     total = 0;
@@ -272,6 +289,11 @@ module syncache_tb;
     shard = int'(r.shard);
 
     if (is_timer_result(promotion, r)) begin
+      index = free_lookup(r);
+      if (index >= 0) begin
+        free_retransmit(index, r, first_seen);
+        return;
+      end
       if (expect_timer[shard].size() == 0) begin
         fail($sformatf("unexpected retransmit: %s", describe(r, promotion)));
         return;
@@ -361,8 +383,103 @@ module syncache_tb;
         expect_timer[s].push_back(item);
       end
     end
+    if (free_timing)
+      foreach (free_entries[i])
+        if (!free_entries[i].done && free_entries[i].seen == int'(model.retx_limit)
+            && tick_count == free_entries[i].last_tick + int'(model.rto)) begin
+          free_entries[i].done = 1'b1;
+          model.count[CNT_EXPIRE]++;
+        end
     last_tick = cycle;
     next_tick = cycle + core_tick_period;
+  endfunction
+
+  // Tick whose result window holds the given cycle
+  function automatic int tick_of(longint at);
+    return int'((at + TICK_EARLY - tick_origin) / core_tick_period);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entries followed outside the model
+  // --------------------------------------------------------------------------
+
+  function automatic void follow_entry(descriptor_t d, result_t r, longint accepted);
+    free_entry_t entry;
+    int          offset;
+    entry.data      = r;
+    entry.near_tick = -1;
+    entry.seen      = 0;
+    entry.last_tick = -1;
+    entry.done      = 1'b0;
+    if (ticks_running) begin
+      entry.near_tick = int'((accepted - tick_origin + core_tick_period / 2) / core_tick_period);
+      offset          = int'(accepted - tick_time(entry.near_tick));
+      if (!free_offsets.exists(int'(r.shard) * 1000 + offset))
+        free_offsets[int'(r.shard) * 1000 + offset] = 0;
+      free_offsets[int'(r.shard) * 1000 + offset]++;
+    end
+    free_entries.push_back(entry);
+    model.forget(d);
+  endfunction
+
+  function automatic int free_lookup(result_t r);
+    foreach (free_entries[i])
+      if (!free_entries[i].done && free_entries[i].data.shard == r.shard
+          && free_entries[i].data.raddr == r.raddr && free_entries[i].data.rport == r.rport
+          && free_entries[i].data.listener == r.listener)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void free_retransmit(int index, result_t r, longint first_seen);
+    free_entry_t entry;
+    result_t     expected;
+    int          k;
+    entry            = free_entries[index];
+    expected         = entry.data;
+    expected.retries = 3'(entry.seen + 1);
+    k                = tick_of(first_seen);
+    if (entry.seen >= int'(model.retx_limit))
+      fail($sformatf("retransmit after the last one: %s", describe(r, 1'b0)));
+    else if (expected !== r)
+      fail($sformatf("retransmit mismatch\n  expected %s\n  received %s",
+                     describe(expected, 1'b0), describe(r, 1'b0)));
+    else if (free_timing && entry.seen == 0 && (k < entry.near_tick || k > entry.near_tick + 1))
+      fail($sformatf("first retransmit at tick %0d, SYN next to tick %0d: %s",
+                     k, entry.near_tick, describe(r, 1'b0)));
+    else if (free_timing && entry.seen > 0 && k != entry.last_tick + int'(model.rto))
+      fail($sformatf("retransmit %0d at tick %0d, the one before at tick %0d: %s",
+                     entry.seen + 1, k, entry.last_tick, describe(r, 1'b0)));
+    entry.seen++;
+    entry.last_tick = k;
+    free_entries[index] = entry;
+    model.count[CNT_RETRANSMIT]++;
+  endfunction
+
+  // The result window of tick k closes. A retransmit still missing now is
+  // late, by a whole wheel turn if its entry left the wheel.
+  function automatic void free_deadlines(int k);
+    foreach (free_entries[i]) begin
+      if (free_entries[i].done)
+        continue;
+      if ((free_entries[i].seen == 0 && k >= free_entries[i].near_tick + 1)
+          || (free_entries[i].seen > 0 && free_entries[i].seen < int'(model.retx_limit)
+              && k >= free_entries[i].last_tick + int'(model.rto))) begin
+        fail($sformatf("retransmit %0d missing after tick %0d, SYN next to tick %0d: %s",
+                       free_entries[i].seen + 1, k, free_entries[i].near_tick,
+                       describe(free_entries[i].data, 1'b0)));
+        free_entries[i].done = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic int free_open();
+    int open;
+    open = 0;
+    foreach (free_entries[i])
+      if (!free_entries[i].done)
+        open++;
+    return open;
   endfunction
 
   function automatic void stop_ticks();
@@ -379,6 +496,7 @@ module syncache_tb;
     bit          gated;       // keep clear of ticks
     int          ack_delay;   // send the matching ACK this long after acceptance, 0 for none
     bit          mark;        // reported when accepted
+    bit          free_order;  // timer followed outside the model
   } send_item_t;
 
   typedef struct {
@@ -469,22 +587,24 @@ module syncache_tb;
     return int'(hash[10:3]);
   endfunction
 
-  function automatic void send(descriptor_t d, bit gated, bit mark = 1'b0);
+  function automatic void send(descriptor_t d, bit gated, bit mark = 1'b0, bit free_order = 1'b0);
     send_item_t item;
-    item.d         = d;
-    item.gated     = gated;
-    item.ack_delay = 0;
-    item.mark      = mark;
+    item.d          = d;
+    item.gated      = gated;
+    item.ack_delay  = 0;
+    item.mark       = mark;
+    item.free_order = free_order;
     send_queue.push_back(item);
   endfunction
 
   // Next item of the generator, drawn in the cycle before it is driven
   function automatic bit generate_item(output send_item_t item);
     descriptor_t d;
-    item.gated     = 1'b0;
-    item.ack_delay = 0;
-    item.mark      = 1'b0;
-    item.d         = '0;
+    item.gated      = 1'b0;
+    item.ack_delay  = 0;
+    item.mark       = 1'b0;
+    item.free_order = 1'b0;
+    item.d          = '0;
 
     if (flood_on) begin
       item.d       = flood_descriptor;
@@ -620,6 +740,40 @@ module syncache_tb;
     end
   end
 
+  // Reset pulse widths
+  realtime rst_n_fell   = -1.0;
+  realtime presetn_fell = -1.0;
+  bit      startup_fell = 1'b0;
+
+  always @(negedge rst_n) begin
+    rst_n_fell   = $realtime;
+    startup_fell = 1'b1;
+  end
+
+  always @(negedge presetn)
+    presetn_fell = $realtime;
+
+  always @(posedge rst_n)
+    if (rst_n_fell >= 0.0)
+      check_reset_width("rst_n", $realtime - rst_n_fell);
+
+  always @(posedge presetn)
+    if (presetn_fell >= 0.0)
+      check_reset_width("presetn", $realtime - presetn_fell);
+
+  function automatic void check_reset_width(string name, realtime width);
+    $display("%s held low for %0.1f ns", name, width);
+    if (width < RESET_WIDTH_NS)
+      fail($sformatf("%s held low for %0.1f ns, shorter than %0.1f ns", name, width, RESET_WIDTH_NS));
+  endfunction
+
+  // Holds a reset that fell at the given time until it is wide enough,
+  // counted in pclk edges
+  task automatic hold_reset(realtime fell);
+    while ($realtime - fell < RESET_WIDTH_NS)
+      @(posedge pclk);
+  endtask
+
   // --------------------------------------------------------------------------
   // Parser and egress links, every clk edge
   // --------------------------------------------------------------------------
@@ -634,6 +788,10 @@ module syncache_tb;
   longint       synack_seen       = -1;
 
   longint rx_high_since     = -1;
+  bit     ports_defined     = 1'b0;
+  int     startup_edges     = 0;
+  longint synack_transfers  = 0;
+  longint rx_stall_cycles   = 0;
 
   // Throughput window
   bit     window_open     = 1'b0;
@@ -672,38 +830,55 @@ module syncache_tb;
       synack_seen   = -1;
     end
 
-    // Egress links
-    promo_transfer  = promo_valid === 1'b1 && promo_ready === 1'b1;
-    synack_transfer = synack_valid === 1'b1 && synack_ready === 1'b1;
-    if (promo_valid === 1'b1 && promo_seen < 0)
-      promo_seen = cycle;
-    if (synack_valid === 1'b1 && synack_seen < 0)
-      synack_seen = cycle;
-
-    if (promo_transfer)
-      check_result(1'b1, promo_data, promo_seen);
-    if (synack_transfer)
-      check_result(1'b0, synack_data, synack_seen);
-    if (promo_transfer)
-      promo_seen = -1;
-    if (synack_transfer)
-      synack_seen = -1;
-
-    // Nothing leaves after STATUS.IDLE was read with ENABLE at 0
-    if (idle_read && (promo_valid === 1'b1 || synack_valid === 1'b1)) begin
-      fail("egress valid after STATUS.IDLE was read as 1 with ENABLE at 0");
-      idle_read = 1'b0;
+    // At power-up the ports hold arbitrary values until the core reset
+    // acts, so nothing seen at the first edges is judged or counted.
+    if (!ports_defined && startup_fell) begin
+      startup_edges++;
+      ports_defined = startup_edges > RESET_EFFECT_EDGES;
     end
 
-    // Valid and data held until the transfer
-    if (!core_in_reset && !flush_pending) begin
-      if (promo_valid_last === 1'b1 && promo_ready_last !== 1'b1
-          && (promo_valid !== 1'b1 || promo_data !== promo_data_last))
-        fail("promo_valid or promo_data changed before the transfer");
-      if (synack_valid_last === 1'b1 && synack_ready_last !== 1'b1
-          && (synack_valid !== 1'b1 || synack_data !== synack_data_last))
-        fail("synack_valid or synack_data changed before the transfer");
+    if (free_timing && ticks_running && cycle == next_tick - TICK_EARLY)
+      free_deadlines(tick_count);
+
+    if (ports_defined) begin
+      // Egress links
+      promo_transfer  = promo_valid === 1'b1 && promo_ready === 1'b1;
+      synack_transfer = synack_valid === 1'b1 && synack_ready === 1'b1;
+      if (promo_valid === 1'b1 && promo_seen < 0)
+        promo_seen = cycle;
+      if (synack_valid === 1'b1 && synack_seen < 0)
+        synack_seen = cycle;
+
+      if (promo_transfer)
+        check_result(1'b1, promo_data, promo_seen);
+      if (synack_transfer)
+        check_result(1'b0, synack_data, synack_seen);
+      if (promo_transfer)
+        promo_seen = -1;
+      if (synack_transfer) begin
+        synack_seen = -1;
+        synack_transfers++;
+      end
+      if (rx_valid === 1'b1 && rx_ready === 1'b0)
+        rx_stall_cycles++;
+
+      // Nothing leaves after STATUS.IDLE was read with ENABLE at 0
+      if (idle_read && (promo_valid === 1'b1 || synack_valid === 1'b1)) begin
+        fail("egress valid after STATUS.IDLE was read as 1 with ENABLE at 0");
+        idle_read = 1'b0;
+      end
+
+      // Valid and data held until the transfer
+      if (!core_in_reset && !flush_pending) begin
+        if (promo_valid_last === 1'b1 && promo_ready_last !== 1'b1
+            && (promo_valid !== 1'b1 || promo_data !== promo_data_last))
+          fail("promo_valid or promo_data changed before the transfer");
+        if (synack_valid_last === 1'b1 && synack_ready_last !== 1'b1
+            && (synack_valid !== 1'b1 || synack_data !== synack_data_last))
+          fail("synack_valid or synack_data changed before the transfer");
+      end
     end
+
     promo_valid_last  = promo_valid;
     promo_ready_last  = promo_ready;
     promo_data_last   = promo_data;
@@ -736,7 +911,7 @@ module syncache_tb;
       if (rx_valid !== 1'b1)
         fail("bench left rx_valid low inside the throughput window");
     end
-    if (rx_valid === 1'b1 && rx_ready === 1'b1) begin
+    if (ports_defined && rx_valid === 1'b1 && rx_ready === 1'b1) begin
       rx_holding = 1'b0;
       if (window_open)
         window_accepted++;
@@ -755,6 +930,8 @@ module syncache_tb;
           item.tick_time = 0;
           shard          = int'(r.shard);
           expect_descriptor[shard].push_back(item);
+          if (rx_item.free_order && !promotion)
+            follow_entry(d, r, cycle);
         end
         if (rx_item.ack_delay > 0)
           schedule_ack(d, rx_item.ack_delay);
@@ -1045,6 +1222,8 @@ module syncache_tb;
       fail("STATUS.IDLE rose with results outstanding");
       report_outstanding();
     end
+    if (free_open() != 0)
+      fail($sformatf("%0d followed entries neither retransmitted to the limit nor expired", free_open()));
     apb_check(REG_STATUS, STATUS_IDLE);
     check_counters();
     $display("checked %0d results, %0d ticks, %0d cycles", results_checked, tick_count, cycle);
@@ -1233,6 +1412,7 @@ module syncache_tb;
     apb_check(REG_RTO, 32'h3);
     apb_check(REG_CTRL, 32'h1);
     wait_cycles(100);
+    hold_reset(rst_n_fell);
     @(posedge clk);
     rst_n <= 1'b1;
 
@@ -1253,7 +1433,7 @@ module syncache_tb;
     wait_quiet();
     #0.7;
     presetn = 1'b0;
-    repeat (5) @(posedge pclk);
+    hold_reset($realtime);
     presetn <= 1'b1;
     repeat (3) @(posedge pclk);
 
@@ -1300,6 +1480,7 @@ module syncache_tb;
     mark_accepted = -1;
     send(syn, 1'b0, 1'b1);
     wait_cycles(20);
+    hold_reset(rst_n_fell);
     @(posedge pclk);
     rst_n <= 1'b1;
     apb_access(1'b0, REG_COUNTER0, 32'h0, value, error, 1'b1);
@@ -1323,6 +1504,7 @@ module syncache_tb;
     repeat (4) @(posedge pclk);
     send(syn, 1'b0);
     @(posedge pclk);
+    hold_reset(presetn_fell);
     presetn <= 1'b1;
     apb_access(1'b0, REG_TICK_PERIOD, 32'h0, value, error, 1'b1);
     if (error !== 1'b0 || value !== 32'h3E8)
@@ -1425,6 +1607,7 @@ module syncache_tb;
     #0.3;
     rst_n = 1'b0;
     wait_cycles(50);
+    hold_reset(rst_n_fell);
     if (release_parity >= 0 && cycle % 2 != longint'(release_parity))
       wait_cycles(1);
     @(posedge clk);
@@ -1790,6 +1973,293 @@ module syncache_tb;
       fail("model did not follow the planned evictions");
   endtask
 
+  // Cases found by the protocol models
+  task automatic run_models();
+    configure(0, 8, 3);
+    enable();
+    models_result_burst();
+    models_bucket_back_to_back();
+    models_noop_between_writes();
+    models_promote_twice();
+    reconfigure(400, 1, 2);
+    enable();
+    models_tick_forward();
+    models_restart_new_isn();
+    reconfigure(2, 1, 2);
+    models_tick_storm();
+  endtask
+
+  // Disable away from a tick and write a new configuration
+  task automatic reconfigure(int tick_period, int rto, int retx_limit);
+    wait_drained();
+    wait_quiet();
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+    configure(tick_period, rto, retx_limit);
+  endtask
+
+  // A second tuple with the shard, bucket and fingerprint of the first
+  function automatic descriptor_t twin_of(descriptor_t d);
+    descriptor_t twin;
+    bit [159:0]  flips;
+    bit [159:0]  tuple;
+    bit [31:0]   hash;
+    bit [31:0]   twin_hash;
+    if (!solver.twin_flips(model.hash_key, flips))
+      fail("hash key gives no second tuple for one bucket and fingerprint");
+    twin  = random_syn();
+    tuple = tuple_of(d.raddr, d.rport, d.listener) ^ flips;
+    {twin.raddr, twin.rport, twin.listener} = tuple;
+    hash      = model.hash_of(d);
+    twin_hash = model.hash_of(twin);
+    if (flips == '0 || hash[26:0] != twin_hash[26:0])
+      fail("second tuple differs in bucket or fingerprint");
+    return twin;
+  endfunction
+
+  // C5: results held on the SYN-ACK link fill every queue of one shard
+  task automatic models_result_burst();
+    int     shard;
+    longint stalls;
+    longint transfers;
+    int     inserts;
+    shard     = rng.below(SHARDS);
+    stalls    = rx_stall_cycles;
+    transfers = synack_transfers;
+    inserts   = int'(model.count[CNT_INSERT]);
+    synack_mode = READY_HELD;
+    for (int i = 0; i < 32; i++)
+      send(syn_for(shard, i), 1'b0);
+    wait_cycles(400);
+    $display("result burst: %0d of 32 SYNs taken with the SYN-ACK link held", 32 - send_queue.size() - int'(rx_holding));
+    if (rx_stall_cycles == stalls || send_queue.size() == 0)
+      fail("rx_ready did not hold back a burst to one shard with the SYN-ACK link held");
+    synack_mode = READY_ALWAYS;
+    wait_drained();
+    if (synack_transfers - transfers != 32 || int'(model.count[CNT_INSERT]) - inserts != 32)
+      fail($sformatf("result burst gave %0d SYN-ACKs for %0d inserts, expected 32 each",
+                     synack_transfers - transfers, int'(model.count[CNT_INSERT]) - inserts));
+    check_counter(CNT_INSERT, "after the result burst");
+  endtask
+
+  // C6 and C7: operations on one bucket in consecutive slots
+  task automatic models_bucket_back_to_back();
+    descriptor_t syn;
+    descriptor_t first;
+    descriptor_t second;
+    int          shard;
+    shard = rng.below(SHARDS);
+
+    // One SYN twice
+    syn = syn_for(shard, 40);
+    send(syn, 1'b0);
+    send(syn, 1'b0);
+    wait_drained();
+    check_counter(CNT_INSERT, "after one SYN twice");
+    check_counter(CNT_DUPLICATE, "after one SYN twice");
+
+    // Two tuples of one bucket and fingerprint, then the second's ACK
+    first  = syn_for(shard, 41);
+    second = twin_of(first);
+    send(first, 1'b0);
+    send(second, 1'b0);
+    send(ack_for(second), 1'b0);
+    wait_drained();
+    send(ack_for(first), 1'b0);
+    wait_drained();
+    check_counter(CNT_PROMOTE, "after the ACKs of two tuples of one fingerprint");
+
+    // The same, with the second's promoted record still in the way that the
+    // first takes, so a stale record would match the second
+    first  = syn_for(shard, 42);
+    second = twin_of(first);
+    send(second, 1'b0);
+    send(ack_for(second), 1'b0);
+    wait_drained();
+    send(first, 1'b0);
+    send(second, 1'b0);
+    send(ack_for(second), 1'b0);
+    wait_drained();
+    send(ack_for(first), 1'b0);
+    wait_drained();
+    check_counter(CNT_INSERT, "after two tuples over a freed way");
+    check_counter(CNT_DUPLICATE, "after two tuples over a freed way");
+    check_counter(CNT_PROMOTE, "after two tuples over a freed way");
+    check_counter(CNT_ACK_MISS, "after two tuples over a freed way");
+  endtask
+
+  // C2: an ACK that changes nothing between two writes of one bucket
+  task automatic models_noop_between_writes();
+    descriptor_t kept;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      kept = syn_for(shard, 51);
+      send(kept, 1'b0);
+      wait_drained();
+      send(syn_for(shard, 50), 1'b0);
+      send(ack_for(syn_for(shard, 51)), 1'b0);
+      send(syn_for(shard, 51), 1'b0);
+      send(ack_for(kept), 1'b0);
+      wait_drained();
+    end
+    check_counter(CNT_INSERT, "after the ACKs between writes");
+    check_counter(CNT_ACK_MISS, "after the ACKs between writes");
+    check_counter(CNT_PROMOTE, "after the ACKs between writes");
+  endtask
+
+  // M1: a tuple promoted twice, spaced and back to back
+  task automatic models_promote_twice();
+    descriptor_t syn;
+    int          promotions;
+    promotions = int'(model.count[CNT_PROMOTE]);
+    syn = syn_for(rng.below(SHARDS), 60);
+    send(syn, 1'b0);
+    send(ack_for(syn), 1'b0);
+    wait_drained();
+    send(syn, 1'b0);
+    wait_drained();
+    send(ack_for(syn), 1'b0);
+    wait_drained();
+    syn = syn_for(rng.below(SHARDS), 61);
+    send(syn, 1'b0);
+    send(ack_for(syn), 1'b0);
+    send(syn, 1'b0);
+    send(ack_for(syn), 1'b0);
+    wait_drained();
+    if (int'(model.count[CNT_PROMOTE]) - promotions != 4)
+      fail("model did not promote each tuple twice");
+    check_counter(CNT_PROMOTE, "after the repeated handshakes");
+  endtask
+
+  // C1, C2 and C3: SYNs at every offset around a tick with RTO 1. One shard
+  // takes a lone SYN, another an ACK that misses and a SYN right behind it.
+  task automatic models_tick_forward();
+    descriptor_t lone;
+    descriptor_t paired;
+    descriptor_t missing;
+    int          lone_shard;
+    int          paired_shard;
+    int          first_tick;
+    int          offset;
+    int          retransmits;
+    int          expiries;
+    lone_shard   = rng.below(SHARDS);
+    paired_shard = (lone_shard + 1 + rng.below(SHARDS - 1)) % SHARDS;
+    first_tick   = 2;
+    retransmits  = int'(model.count[CNT_RETRANSMIT]);
+    expiries     = int'(model.count[CNT_EXPIRE]);
+    free_offsets.delete();
+    // The sweep reaches beyond 16 cycles on both sides, because a descriptor
+    // queued at a given cycle is taken one or two cycles later
+    for (int i = 0; i < TICK_SWEEP; i++) begin
+      offset  = i - TICK_SWEEP / 2;
+      lone    = syn_for(lone_shard, i);
+      paired  = syn_for(paired_shard, 100 + i);
+      missing = ack_for(syn_for(paired_shard, 100 + i));
+      wait_until(tick_time(first_tick + i) + offset - 2);
+      send(missing, 1'b0);
+      send(paired, 1'b0, 1'b0, 1'b1);
+      send(lone, 1'b0, 1'b0, 1'b1);
+      wait_drained();
+
+      // Counters between ticks
+      wait_tick(first_tick + i, 100);
+      check_counter(CNT_RETRANSMIT, $sformatf("after tick %0d", first_tick + i));
+      check_counter(CNT_EXPIRE, $sformatf("after tick %0d", first_tick + i));
+    end
+    wait_tick(first_tick + TICK_SWEEP + 3, 100);
+    check_counter(CNT_RETRANSMIT, "after the last expiry");
+    check_counter(CNT_EXPIRE, "after the last expiry");
+    if (free_open() != 0)
+      fail($sformatf("%0d entries of SYNs next to a tick neither retransmitted nor expired", free_open()));
+    if (int'(model.count[CNT_RETRANSMIT]) - retransmits != 4 * TICK_SWEEP
+        || int'(model.count[CNT_EXPIRE]) - expiries != 2 * TICK_SWEEP)
+      fail($sformatf("%0d SYNs next to a tick gave %0d retransmits and %0d expiries",
+                     2 * TICK_SWEEP, int'(model.count[CNT_RETRANSMIT]) - retransmits,
+                     int'(model.count[CNT_EXPIRE]) - expiries));
+    for (int o = -16; o <= 16; o++)
+      if (!free_offsets.exists(lone_shard * 1000 + o) || !free_offsets.exists(paired_shard * 1000 + o))
+        fail($sformatf("no SYN taken %0d cycles from its tick in shard %0d or %0d", o, lone_shard, paired_shard));
+  endtask
+
+  // Rule 12: a SYN with a new ISN while the entry lives is a duplicate
+  task automatic models_restart_new_isn();
+    descriptor_t first;
+    descriptor_t renewed;
+    int          start_tick;
+    first         = syn_for(rng.below(SHARDS), 200);
+    renewed       = first;
+    renewed.seq   = first.seq ^ 32'h8000_0001;
+    renewed.tsval = rng.next();
+    start_tick    = tick_count + 1;
+
+    // Inserted while now is n, retransmitted at n + 1 and n + 2, expired at n + 3
+    wait_tick(start_tick, 150);
+    send(first, 1'b1);
+    wait_drained();
+    wait_tick(start_tick, 250);
+    send(renewed, 1'b1);
+    wait_drained();
+    wait_tick(start_tick + 1, 150);
+    send(renewed, 1'b1);
+    wait_drained();
+    check_counter(CNT_DUPLICATE, "after the SYNs with a new ISN");
+    wait_tick(start_tick + 3, 150);
+    send(renewed, 1'b1);
+    wait_drained();
+    send(ack_for(renewed), 1'b1);
+    wait_drained();
+    check_counter(CNT_DUPLICATE, "after the expiry");
+    check_counter(CNT_INSERT, "after the expiry");
+    check_counter(CNT_PROMOTE, "after the expiry");
+  endtask
+
+  // C4: ticks every second cycle with due entries in two buckets. The storm
+  // is kept shorter than a wheel turn, so an entry lost from the sweep
+  // cannot come back and finish within it.
+  task automatic models_tick_storm();
+    int          shard;
+    longint      storm_end;
+    longint      made;
+    logic [31:0] overruns;
+    logic        error;
+    free_timing = 1'b0;
+    shard = rng.below(SHARDS);
+    for (int i = 0; i < 2; i++) begin
+      send(syn_for(shard, 130), 1'b0, 1'b0, 1'b1);
+      send(syn_for(shard, 131), 1'b0, 1'b0, 1'b1);
+    end
+    apb_write(REG_CTRL, 32'h1);
+    wait_active();
+    wait_until(tick_origin + 80);
+    apb_write(REG_CTRL, 32'h0);
+    storm_end = cycle;
+    wait_idle();
+    made = (storm_end - tick_origin) / 2;
+    if (made >= 64)
+      fail($sformatf("tick storm of %0d ticks is not shorter than a wheel turn", made));
+
+    foreach (free_entries[i])
+      if (!free_entries[i].done) begin
+        if (free_entries[i].seen != int'(model.retx_limit))
+          fail($sformatf("entry retransmitted %0d times in the tick storm: %s",
+                         free_entries[i].seen, describe(free_entries[i].data, 1'b0)));
+        else
+          model.count[CNT_EXPIRE]++;
+        free_entries[i].done = 1'b1;
+      end
+    check_counter(CNT_RETRANSMIT, "after the tick storm");
+    check_counter(CNT_EXPIRE, "after the tick storm");
+
+    // Every shard drops some of the ticks, and none drops more than it got
+    apb_read(REG_COUNTER0 + 12'(4 * int'(CNT_OVERRUN)), overruns, error);
+    $display("tick storm: about %0d ticks made, %0d dropped over %0d shards", made, overruns, SHARDS);
+    if (error !== 1'b0 || overruns < SHARDS || longint'(overruns) > SHARDS * (made + 4))
+      fail($sformatf("OVERRUN is %0d (pslverr %b) after about %0d ticks to %0d shards",
+                     overruns, error, made, SHARDS));
+    model.count[CNT_OVERRUN] = overruns;
+    free_timing = 1'b1;
+  endtask
+
   // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
@@ -1816,6 +2286,7 @@ module syncache_tb;
       "dr1":          watchdog_cycles = 60000;
       "dr2":          watchdog_cycles = 40000;
       "dr4":          watchdog_cycles = 80000;
+      "models":       watchdog_cycles = 40000;
       default:        watchdog_cycles = 25000;
     endcase
 
@@ -1825,8 +2296,9 @@ module syncache_tb;
     #0.1;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    repeat (4) @(posedge pclk);
+    hold_reset($realtime);
     presetn <= 1'b1;
+    hold_reset(rst_n_fell);
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
 
@@ -1846,6 +2318,7 @@ module syncache_tb;
       "dr3":          run_dr3();
       "dr4":          run_dr4();
       "dr5":          run_dr5();
+      "models":       run_models();
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_fail();
