@@ -1,0 +1,17 @@
+name,figure,value
+syncache_shard,bench_latency_cycles,14
+syncache_shard,bench_rx_per_kcycle,1000
+syncache_shard,bench_window_end_ns,7243
+syncache_shard,bench_window_start_ns,3243
+syncache_shard,cell_area_um2,4135.49
+syncache_shard,core_area_um2,34105.1
+syncache_shard,die_area_um2,34955.8
+syncache_shard,excepted_endpoints,0
+syncache_shard,exceptions,2
+syncache_shard,hold_slack_ns,0.008249
+syncache_shard,period_ns,1
+syncache_shard,power_mw,71.8699
+syncache_shard,setup_slack_ns,0.117825
+syncache_shard,synth_cells,17740
+syncache_shard,timed_endpoints,32230
+syncache_shard,wire_length_um,306870
