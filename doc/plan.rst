@@ -721,6 +721,38 @@ pins on M6. The M5 stripes cross the SRAMs and drop to their M4 supply rails.
 The top adds M7, M8 and M9 stripes and is fed from bumps on M9. The M7 stripes
 land on the shards' M6 supply pins.
 
+=========  ==========  ============  =========  =========================
+Layer      Width (um)  Spacing (um)  Pitch      Use
+=========  ==========  ============  =========  =========================
+M7         0.544       0.544         10.8       VSS and VDD pair, over the
+                                                spine and over each shard
+M7         2.0         0.5           one pair   VSS and VDD straps astride
+                                                the middle of each shard
+M8         1.6         1.1           5.4        supply only
+M9         1.6         1.6           10.8       supply only, top pins
+=========  ==========  ============  =========  =========================
+
+Over each shard the M7 pairs lie 10.8 um apart, as the shard's own drop
+analysis assumes for its feed points. The analysis of the top takes a
+shard's whole current at the middle of its M6 supply pins. A pair of 2 um
+straps, one each side of that line, crosses every pin there and carries the
+current straight to M8 and M9. Without it, the current ran up to 6 um along
+the 0.288 um pins to the nearest 0.544 um strap, and the drop reached 3.9%.
+M8 and M9 carry no signals, so they are drawn far denser than in the first
+plan (21.6 um): M9 at 10.8 um, and M8 at 5.4 um, which takes the current
+from the bumps to the shards' middle straps over twice as many paths.
+
+The top is fed from a bump model. Flip-chip micro-bumps sit on a 32.4 um
+square array, three M9 pitches, with VDD and VSS alternating in a
+checkerboard, so that each bump's nearest neighbours of its own net are
+45.8 um away. Each bump has a 16 um pad, placed across the strap grid so
+that it covers two M9 straps of its own net, and is modelled by feed points
+every 2 um along each of them over the pad's height. The array starts 13.16
+um from the die's west edge and 16.2 um from its south edge, and holds 210
+bumps of each net. ``scripts/bump_sources.py`` writes these feed points
+from the top's DEF into the sign-off configuration. A chip that mounts the
+die otherwise must supply at least this bump density over the shards.
+
 The specification's limit of 3% static IR drop is split into 2% at the top and
 1% in each shard, because the drops of the two levels add. At the 0.7 V
 nominal supply these are 14 mV and 7 mV. The SRAM current per shard follows

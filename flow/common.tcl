@@ -139,3 +139,141 @@ proc write_stage {stage} {
     write_db  $build_dir/$stage.odb
     write_def $build_dir/$stage.def
 }
+
+# Every switching port keeps a buffer of its own. Setup repair may take a
+# port's buffer out where the path gains by it; this puts one back on each
+# port whose net meets anything but a single buffer. Clock ports and ports
+# that a tie cell drives are left alone. Returns the ports it buffered.
+proc restore_port_buffers {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set buffered {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        set single_buffer 0
+        set tied 0
+        foreach iterm $iterms {
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^TIE} [$master getName]]} {
+                set tied 1
+            }
+        }
+        if {[llength $iterms] == 1} {
+            set master [[[lindex $iterms 0] getInst] getMaster]
+            set single_buffer [regexp {^(BUF|HB)} [$master getName]]
+        }
+        if {$tied || $single_buffer} {
+            continue
+        }
+        if {[llength [$net getBTerms]] != 1} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer
+        lappend buffered [$bterm getName]
+    }
+    if {[llength $buffered]} {
+        puts "Port buffers put back: [join $buffered {, }]"
+    }
+    return $buffered
+}
+
+# An output port that carries a constant is driven by a buffer from a tie
+# cell. Timing sees a constant there and leaves the net alone, so global
+# placement may leave the buffer far from its pin, on a slow wire. Each such
+# buffer is moved to the core's edge beside its pin before legalization,
+# and given the port buffer's strength.
+# Returns the number moved.
+proc move_constant_port_drivers {buffer_cell} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            continue
+        }
+        # The driver's only input must come from a tie cell
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+            continue
+        }
+        set tied 0
+        foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            continue
+        }
+        set pin [lindex [$bterm getBPins] 0]
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # The synthesized driver is a small delay cell, too weak for the
+        # port's load at the slow corner: it becomes the port buffer.
+        set buffer_master [[ord::get_db] findMaster $buffer_cell]
+        if {[[$driver getMaster] getName] ne $buffer_cell} {
+            $driver swapMaster $buffer_master
+        }
+        set width [[$driver getMaster] getWidth]
+        set height [[$driver getMaster] getHeight]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - $width))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - $height))}]
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+    }
+    puts "Constant output drivers moved beside their pins: $moved"
+    return $moved
+}
+
+# Slew, load and fanout repair at layout with the given ports' case
+# analysis lifted, so that nets which a test-mode constant holds still in
+# the functional modes, such as the scan links to the ports, meet their
+# limits in every mode. The case values are set again afterwards.
+proc repair_design_all_modes {free_cases args} {
+    repair_design {*}$args
+    if {[llength $free_cases] == 0} {
+        return
+    }
+    foreach {port value} $free_cases {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design {*}$args
+    foreach {port value} $free_cases {
+        set_case_analysis $value [get_ports $port]
+    }
+}

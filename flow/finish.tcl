@@ -126,15 +126,30 @@ foreach hard_block $hard_blocks {
     lappend lef_files $views_dir/$hard_block.lef
     lappend layout_files [file dirname $build_dir]/$hard_block/$hard_block.gds
 }
-exec klayout -zz -r [file dirname [info script]]/gds.py \
+# Cells that have no layout anywhere, the SRAMs of this level and of the
+# hard blocks below it, stay empty; any other cell without a layout fails
+# the merge.
+if {![info exists layout_black_boxes]} {
+    set layout_black_boxes $sram_macros
+}
+file delete -force $build_dir/$design.gds
+set gds_status [catch {exec klayout -zz -r [file dirname [info script]]/gds.py \
     -rd design=$design \
     -rd def_file=$build_dir/finish.def \
     -rd gds_file=$build_dir/$design.gds \
     -rd tech_file=$platform/KLayout/asap7.lyt \
     -rd lef_files=[join $lef_files ,] \
     -rd layout_files=[join $layout_files ,] \
-    -rd black_boxes=[join $sram_macros ,] \
-    > $logs/gds.log 2>@1
+    -rd black_boxes=[join $layout_black_boxes ,] \
+    > $logs/gds.log 2>@1} gds_message]
+# The merge must have written the file and said so; a missing cell layout,
+# a crash or an early end fails the stage.
+set gds_log [open $logs/gds.log]
+set gds_written [regexp "gds.py: wrote " [read $gds_log]]
+close $gds_log
+if {$gds_status != 0 || !$gds_written || ![file exists $build_dir/$design.gds]} {
+    lappend failures "GDS merge wrote no $build_dir/$design.gds (status $gds_status $gds_message), see $logs/gds.log"
+}
 
 set env(STAGE)           finish
 set env(IMAGE)           $reports/$design.png

@@ -378,6 +378,22 @@ if {[llength $sram_macros]} {
 if {[llength $hard_blocks]} {
     define_pdn_grid -name blocks -voltage_domains CORE -macro -cells $hard_blocks
     add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch $block_cut_pitch
+    # The block's own supply analysis feeds its M6 pins where straps 10.8 um
+    # apart cross them, so the top draws that pattern over each block. A
+    # hardened block's current is taken, in the top's analysis, at the
+    # middle of its supply pins, so a wide pair of straps also crosses every
+    # pin there, one for each net on either side of the middle, and takes
+    # it straight up to the grid above.
+    if {[info exists block_strap_width]} {
+        set block_width [microns [[[ord::get_db] findMaster [lindex $hard_blocks 0]] getWidth]]
+        lassign $block_grid_stripe width spacing pitch offset
+        add_pdn_stripe -grid blocks -layer $block_strap_layer -width $width \
+            -spacing $spacing -pitch $pitch -offset $offset
+        set middle_offset [expr {$block_width / 2 - ($block_strap_width + $block_strap_spacing) / 2}]
+        add_pdn_stripe -grid blocks -layer $block_strap_layer -width $block_strap_width \
+            -spacing $block_strap_spacing -pitch $block_width -offset $middle_offset
+        add_pdn_connect -grid blocks -layers [list $block_strap_layer [lindex $stripe_layers 1]]
+    }
 }
 
 pdngen

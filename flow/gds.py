@@ -2,9 +2,15 @@
 # gds.py : GDS of a level from its DEF and cell layouts
 # ===========================================================================
 
-import sys
-
 import klayout.db as db
+
+
+# KLayout drops the message and the status of sys.exit in a script that it
+# runs, so a failure is raised instead: that ends the run with status 1 and
+# prints the message.
+def fail(message):
+    raise RuntimeError(f"gds.py: {message}")
+
 
 # Comma-separated lists from the command line
 lef_list = [name for name in lef_files.split(",") if name]
@@ -27,7 +33,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds.py: no cell {design} in {def_file}")
+    fail(f"no cell {design} in {def_file}")
 
 # ===========================================================================
 # Cell layouts
@@ -49,7 +55,7 @@ for index in top.called_cells():
     if cell.is_empty() and cell.name not in black_box_list and not cell.name.startswith("VIA"):
         missing.append(cell.name)
 if missing:
-    sys.exit(f"gds.py: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+    fail(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
 
 # ===========================================================================
 # Pins

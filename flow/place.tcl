@@ -215,6 +215,7 @@ puts "Scan chains: $chain_lengths"
 
 # Every switching port gets its own buffer, which also roots the scan_en
 # tree that repair_design then builds.
+move_constant_port_drivers $port_buffer
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design

@@ -8,6 +8,8 @@
 
 set sram_macros {}
 set hard_blocks {syncache_shard}
+# The shards' SRAMs have no drawn layout and stay empty cells in the GDS
+set layout_black_boxes {fakeram_256x128 fakeram7_64x256}
 set views_dir   [file dirname $build_dir]/syncache_shard/views
 set use_slvt    0
 
@@ -47,18 +49,26 @@ set west_ports           {rx_* apb_* clk rst_n pclk presetn scan_en scan_mode}
 set east_ports           {promo_* synack_*}
 set pin_corner_avoidance 2.0
 
-# Power grid: M8 and M9 carry supply alone. Cut pitches keep the via arrays
-# to the V6 and V8 spacing rules.
+# Power grid: M8 and M9 carry supply alone, M8 at 5.4 um and M9 at 10.8 um.
+# Cut pitches keep the via arrays to the V6 and V8 spacing rules. Over each
+# shard the M7 pairs keep the 10.8 um pattern that the shard's own drop
+# analysis assumes, and a pair of 2 um straps astride the shard's middle
+# takes its current, which the top's analysis draws there, straight up
+# (specification, power grid; run r08).
 set rail_width           0.018
 set rail_pitch           0.54
 set stripe_layers        {M7    M8    M9}
 set stripe_widths        {0.544 1.6   1.6}
-set stripe_spacings      {0.544 1.6   1.6}
-set stripe_pitches       {10.8  21.6  21.6}
+set stripe_spacings      {0.544 1.1   1.6}
+set stripe_pitches       {10.8  5.4   10.8}
 set stripe_offsets       {2.0   4.0   4.0}
 set stripe_cut_pitches   {M7 {} M8 0.114}
 set supply_pin_layers    {M9}
 set block_cut_pitch      0.078
+set block_strap_layer    M7
+set block_grid_stripe    {0.544 0.544 10.8 5.4}
+set block_strap_width    2.0
+set block_strap_spacing  0.5
 
 # ===========================================================================
 # Scan
@@ -114,12 +124,24 @@ set cts_hold_margin      5
 # M5 and M6 carry no cell pins, so they keep a smaller reserve than the
 # layers that pin access crowds. M7 takes the spine's long buses beside the
 # supply stripes.
+#
+# The first sign-off at the top read hold 11 ps below the flow's own figure
+# at the fast corner, on the parser ports' paths; the hold margins cover
+# that. It also read 24 pins over the 320 ps slew limit, all on nets that
+# the layout mode holds constant: the reserved output bits, driven from tie
+# cells, and the scan links to the ports, which scan_mode = 0 gates off.
+# Placement moves the reserved bits' drivers beside their pins as port
+# buffers, and slew
+# repair runs once more with scan_mode free, with 20% of the limit in hand.
 set route_adjustment        0.25
 set route_layer_adjustments {M5 0.15 M6 0.15}
 set route_knot_rounds       3
 set route_setup_margin      10
-set route_hold_margin       5
-set routed_hold_margin      5
+set route_slew_margin       20
+set electrical_free_cases {scan_mode 0}
+set route_hold_margin       15
+set routed_hold_margin      20
+set routed_setup_margin     10
 
 # ===========================================================================
 # Finishing

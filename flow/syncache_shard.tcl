@@ -109,6 +109,8 @@ set route_adjustment        0.25
 set route_layer_adjustments {M5 0.15 M6 0.15}
 set route_knot_rounds       3
 set route_setup_margin      10
+set route_slew_margin       0
+set electrical_free_cases {}
 set route_hold_margin       5
 
 # Flat timing at the top reads hold inside a shard a few ps worse than the
