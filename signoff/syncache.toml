@@ -2,7 +2,7 @@
 # syncache.toml : top-level sign-off
 # ===========================================================================
 
-include = "signoff/syncache.limits.toml"
+include = ["signoff/syncache.limits.toml", "signoff/syncache.bumps.toml"]
 design  = "design.json"
 
 [files]
