@@ -196,7 +196,7 @@ checks: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.od
 	for check in $(CHECK_RUNS); do \
 	    echo "own check $$check"; \
 	    $(MAKE) --no-print-directory check-$$check > $(CHECKS_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; \
-	    grep -h "^[a-z_]*: \|^check_floorplan\|^utilization" $(CHECKS_DIR)/$$check.log | tail -n 3; \
+	    tail -n 2 $(CHECKS_DIR)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"

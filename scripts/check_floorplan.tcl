@@ -63,16 +63,49 @@ proc check_edge {pattern edge} {
     }
 }
 
-# Follows a net through buffers and inverters to the instance terminals it
-# finally reaches, other than those of the buffers themselves.
+# Nets that carry scan_mode through buffers. An AND gate with one of these
+# on its other input passes a chain while scan_mode is 1, as at the top's
+# chain ports.
+set scan_mode_nets {}
+set scan_mode_port [$block findBTerm scan_mode]
+if {$scan_mode_port ne "NULL" && [$scan_mode_port getNet] ne "NULL"} {
+    set pending [list [$scan_mode_port getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $scan_mode_nets [$net getName]]} {
+            continue
+        }
+        dict set scan_mode_nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+# Follows a net through buffers, inverters and scan_mode gates to the
+# instance terminals it finally reaches, other than those of the buffers
+# themselves.
 proc net_sinks {net} {
+    global scan_mode_nets
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {![$master isBlock] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+        set gate_pass 0
+        if {![$master isBlock] && [regexp {^AND2x} [$master getName]]} {
+            set other [[$iterm getInst] findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+            set gate_pass [expr {[$other getNet] ne "NULL" && [dict exists $scan_mode_nets [[$other getNet] getName]]}]
+        }
+        if {![$master isBlock] && ([regexp {^(BUF|HB|INV)} [$master getName]] || $gate_pass)} {
             set output [[$iterm getInst] findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend sinks {*}[net_sinks [$output getNet]]
