@@ -2,6 +2,9 @@
 # gds.py : GDS of a level from its DEF and cell layouts
 # ===========================================================================
 
+import os
+import re
+
 import klayout.db as db
 
 
@@ -13,7 +16,9 @@ def fail(message):
 
 
 # Comma-separated lists from the command line
-lef_list = [name for name in lef_files.split(",") if name]
+# KLayout looks for a relative LEF path beside the DEF, so every path is
+# made absolute.
+lef_list = [os.path.abspath(name) for name in lef_files.split(",") if name]
 layout_list = [name for name in layout_files.split(",") if name]
 black_box_list = [name for name in black_boxes.split(",") if name]
 
@@ -28,6 +33,32 @@ technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_list
 options.lefdef_config.read_lef_with_def = False
+
+# A cell that the DEF places but no LEF describes comes in as an empty
+# dummy, placed without its size, so that a mirrored instance lands in the
+# wrong place: every LEF must exist and every master of the DEF's
+# components must be one of their macros.
+macros = set()
+for name in lef_list:
+    if not os.path.isfile(name):
+        fail(f"no LEF {name}")
+    with open(name) as lef:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.M))
+masters = set()
+with open(def_file) as def_text:
+    in_components = False
+    for line in def_text:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*- \S+ (\S+)", line)
+            if match:
+                masters.add(match.group(1))
+unknown = sorted(masters - macros)
+if unknown:
+    fail(f"no LEF macro for {len(unknown)} cells of the DEF: {' '.join(unknown[:10])}")
 
 layout = db.Layout()
 layout.read(def_file, options)
