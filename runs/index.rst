@@ -27,6 +27,9 @@ r05    syncache_shard  sign-off         +117.8    0           +8.2      4 edges 
 r06    syncache        clock tree       +22.8     0           +4.9      n/a       n/a    n/a
 r06    syncache        detailed route   +24.6     0           -4.0      329 edges 0      n/a
 r07    syncache        sign-off         +17.5     0           -5.7      230 edges 0      10,258
+r08    syncache        supply grid      n/a       n/a         n/a       n/a       n/a    n/a
+r09    syncache_shard  sign-off         +117.8    0           +8.2      4 edges   0      4,136
+r09    syncache        sign-off         +1.9      0           +14.1     183 edges 0      10,032
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
@@ -45,6 +48,8 @@ The records are kept one file per run:
 - ``r05_shard_routed.rst``
 - ``r06_top_clock_tree.rst``
 - ``r07_first_signoff.rst``
+- ``r08_top_grid_bumps.rst``
+- ``r09_second_signoff.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is

@@ -1,4 +1,21 @@
 name,figure,value
+syncache,bench_latency_cycles,14
+syncache,bench_rx_per_kcycle,1000
+syncache,bench_window_end_ns,7243
+syncache,bench_window_start_ns,3243
+syncache,cell_area_um2,10032.3
+syncache,core_area_um2,442719
+syncache,die_area_um2,449362
+syncache,excepted_endpoints,1482
+syncache,exceptions,20
+syncache,hold_slack_ns,0.014115
+syncache,max_delays_ns,1
+syncache,period_ns,1
+syncache,power_mw,593.936
+syncache,setup_slack_ns,0.001931
+syncache,synth_cells,37827
+syncache,timed_endpoints,52247
+syncache,wire_length_um,2.10703e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243

@@ -13,14 +13,16 @@ shard partitions, each with ten SRAMs.
 The routed top (1,151.8 x 390.2 um) with its eight shards in two rows, the
 spine of merge buffers and stations between them, and the 50 x 50 um
 keep-out at the southeast corner. The picture is written by the finishing
-stage (`flow/picture.tcl`) and copied from run r07.
+stage (`flow/picture.tcl`) and copied from the layout of run r09.
 
 ## Status
 
-**Not signed off.** Both levels are routed without violations and the shard
-has its GDS. Each level has a whole sign-off run on record (runs r05 and
-r07), and neither gives SIGNOFF PASS. Every miss stands in `signoff/pending` with its figure. The
-figures below come from those runs, made at commit 70ac08a.
+**Not signed off.** Both levels are routed without violations and have
+their GDS. The shard gives **SIGNOFF PASS** on its recorded whole run. The
+top passes 28 of its 29 checks that apply and fails DRC, which stands in
+`signoff/pending` with its figures (run r09). The own checks of `make
+checks` pass at both levels except the flat timing of the whole design,
+which misses hold by 0.5 ps on one endpoint.
 
 The RTL is frozen from commit 5c56e9e. From there on, an RTL change needs a
 reason from a report, a review finding or a failing test, given in its
@@ -28,37 +30,65 @@ commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 ns | shard +117.8 ps, top +17.5 ps setup at SS | r05, r07 |
-| Hold | 0 ps | shard +8.2 ps; top -5.7 ps at FF on 4 endpoints | r05, r07 |
+| Clock | 1.0 ns | shard +117.8 ps, top +1.9 ps setup at SS | r05, r09 |
+| Hold | 0 ps | shard +8.2 ps, top +14.1 ps at FF | r05, r09 |
+| Flat timing, top with eight shards | met | setup +1.7 ps at SS; hold -0.5 ps at FF on one endpoint | r09 |
 | Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | bench |
 | Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | bench |
 | Shard cells | at most 48,000 | 25,126 placed | r05 |
-| Top logic cells | 1.5 x 32,000 in the netlist | 37,381 | r07 |
-| IR drop | shard 1%, top 2% | shard 0.34%, top 3.92% | r05, r07 |
-| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r04, r05 |
+| Top logic cells | 1.5 x 32,000 in the netlist | 37,381 | r09 |
+| Cells placed, all levels | about 208,000 | 281,067 (top 80,059, eight shards of 25,126) | r09 |
+| IR drop | shard 1%, top 2% | shard 0.34%, top 1.20% on the bump model | r05, r09 |
+| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r09 |
 | Shard utilization at placement | 52% within one point | 52.6% | CI |
-| Coverage | 90% of lines and branches | top 98.8% and 97.1%, shard 100% | r07, r05 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 and 20, shard 30 and 19 | r07, r05 |
+| Coverage | 90% of lines and branches | top 98.8% and 97.1%, shard 100% | r09, r05 |
+| Mutants | 26 of 30, 14 of 20 in control | both levels pass | r09, r05 |
 
-Closed at both levels: bench, coverage, mutants, size, equivalence of the
-final netlist, crossings, placement, macros, grid, routing, power, corners,
-parasitics, clocks and the constraint checks. The top also passes antenna,
-which has nothing to judge in the shard. The shard also passes slack,
-electrical, IR drop, DRC and LVS.
+The shard figures come from its recorded whole run; its layout has not
+changed since run r05. The top's figures come from run r09. Both were made
+at commit a76f5fb; `runs/signoff.csv` holds the recorded figures of both
+levels.
+
+Closed at the top: lock, design, bench, gate simulation, coverage,
+mutants, size, structure, equivalence of the final netlist, crossings,
+placement, macros, grid, routing, power, IR drop on the bump model, LVS,
+corners, parasitics, slack, clocks, electrical, the constraint checks,
+goals and levels. The shard passes every check that applies to it.
 
 Open:
 
-- gatesim at both levels: the testbench judges port activity before the core
-  reset has taken effect from random start states.
-- Top: static IR drop of 3.92% against 2%; hold at FF of -5.7 ps on four
-  parser-link endpoints; 24 slew misses and four ports without a port
-  buffer; no GDS, because the merge did not find the shard abstract, so DRC
-  and LVS have not run; no `[[allow]]` entries for the reserved bits of the
-  link ports.
-- Shard: the `[[allow]]` entry for `scan_mode` is not yet judged by a run.
-- No run is recorded in `runs/signoff.csv` yet.
-- The own checks of `make checks` (scan shift, four-state reset, floorplan,
-  threshold mix and keep-out, flat timing) have not run on these databases.
+- Top DRC (run r09, sampled windows): the 2 um M7 straps astride each
+  shard's middle break the 0.64 um maximum M7 width (M7.W.2); the core
+  grid's stacked vias from M2 to M7 break the 45 nm V6 spacing (V6.S.1-2-3,
+  136,789 markers), which a wider cut pitch on that connection answers; and
+  70 M4 spacing markers (M4.S.2) lie about 125.6 um from the west edge of the
+  bottom-row shards, not yet traced. The middle straps are what bring the
+  static drop from 3.92% to within 2% (run r08); narrower straps, several
+  side by side, must keep that.
+- Flat timing of the top with its eight shards: hold -0.5 ps at FF from
+  `synack_ready` to `u_synack_egress.output_data[70]`, where the top's own
+  timing reads +19.2 ps. Flat, the port budget counts from the mean clock
+  arrival over every register, the shards' included, which lie earlier on
+  the tree; the same port has 1.7 ps of setup left flat (run r09).
+- Top setup at SS is met by 1.9 ps, on the `synack_ready` paths into the
+  SYN-ACK egress registers, whose 550 ps budget outside leaves the least.
+- The design holds 281,067 placed cells against the plan's 208,000: the
+  top's buffers, hold cells and port buffers take it to 80,059 cells beside
+  37,381 logic cells.
+
+## Hand-off
+
+`make signoff` builds, for chip integration:
+
+- the shard's LEF abstract and its Liberty views at the slow, typical and
+  fast corners, each written in a session of its own from an SDC without a
+  driving cell (`build/syncache_shard/views/`);
+- for both levels the final netlist (`finish.v`), DEF, parasitics
+  (`finish.spef`) and GDS (`build/LEVEL/`);
+- the constraints of both levels in `constraints/`, with the mode chosen by
+  `SDC_MODE` (func or shift);
+- the top's bump model in `signoff/syncache.bumps.toml`, which the package
+  must meet or better (specification, power grid).
 
 ## Documents
 
@@ -95,6 +125,9 @@ Other targets:
     make signoff                      # both levels to GDS, sign-off, own checks
     make checks                       # own checks on the final databases
     make check-cases                  # own checks against broken inputs
+    python3 scripts/bump_sources.py build/syncache/floorplan.def
+                                      # the top's bump feed points, again
+                                      # after the die or its M9 straps change
 
 `build/` is a work folder. A stage is redone when the content of its inputs
 changes, so `make signoff` from a clean checkout rebuilds every result.
