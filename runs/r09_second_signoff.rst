@@ -39,8 +39,10 @@ the sampled windows (928 of 4,640) three rules break:
 - V6.S.1-2-3, 136,789 markers: the core grid's stacked vias from M2 to M7
   stand closer than 45 nm; that connection needs a wider cut pitch, as
   the shard connection already has;
-- M4.S.2, 70 markers at about 125.6 um from the west edge of the
-  bottom-row shards, not yet traced.
+- M4.S.2, 70 markers, all inside the shard's own GDS: at about (125.56,
+  75.46) um in the shard an M4-M5 via's M4 enclosure ends 36 nm from an M4
+  wire, against 40 nm. The shard's own DRC drew 76 of its 378 windows and
+  not that one.
 
 The top's setup is met by 1.9 ps at SS on the ``synack_ready`` paths, hold
 by 14.1 ps at FF. Port skew is 21.8 ps, clock latency 802 ps at SS.

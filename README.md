@@ -61,8 +61,11 @@ Open:
   shard's middle break the 0.64 um maximum M7 width (M7.W.2); the core
   grid's stacked vias from M2 to M7 break the 45 nm V6 spacing (V6.S.1-2-3,
   136,789 markers), which a wider cut pitch on that connection answers; and
-  70 M4 spacing markers (M4.S.2) lie about 125.6 um from the west edge of the
-  bottom-row shards, not yet traced. The middle straps are what bring the
+  70 M4 spacing markers (M4.S.2) lie inside the shard's own layout, where an
+  M4-M5 via's M4 enclosure ends 36 nm from an M4 wire (40 nm needed) at
+  about (125.56, 75.46) um in the shard. The shard's own DRC samples 76 of
+  its 378 windows and did not draw that one, so its pass does not cover
+  it. The middle straps are what bring the
   static drop from 3.92% to within 2% (run r08); narrower straps, several
   side by side, must keep that.
 - Flat timing of the top with its eight shards: hold -0.5 ps at FF from
