@@ -28,3 +28,10 @@ top_supply_layer = "M6"
 # SRAM power at full load
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x256 = 3.0 }
+
+# Outline: the 2:1 rectangle that 52% starting utilization gives for the
+# shard's synthesized cell and macro area (a die of 34,956 um2 as first
+# routed); it stays through closure and the late change
+[[goal]]
+figure = "die_area_um2"
+max = 35000
