@@ -347,6 +347,67 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# An SRAM's M4 supply bars end 24 nm short of its signal pins, so a strap
+# that crosses a bar close to the pin edge puts an M4-M5 via whose M4
+# enclosure lies closer than 40 nm to a pin's wire (M4.S.2). Where
+# sram_strap_clearance is set, the first stripe layer's pattern takes, of
+# the offsets on a 12 nm step, the one nearest its nominal offset that keeps
+# every strap of the pair that far from each SRAM's pin column.
+if {[info exists sram_strap_clearance] && [llength $sram_macros]} {
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_macros} {
+            continue
+        }
+        set left  1e9
+        set right -1e9
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set left  [expr {min($left, [microns [$box xMin]])}]
+            set right [expr {max($right, [microns [$box xMax]])}]
+        }
+        lappend columns [list [$inst getName] $left $right]
+    }
+    set width   [lindex $stripe_widths 0]
+    set spacing [lindex $stripe_spacings 0]
+    set pitch   [lindex $stripe_pitches 0]
+    set nominal [lindex $stripe_offsets 0]
+    set step    0.012
+    set chosen  ""
+    for {set k 0} {$k * $step <= $pitch - 2 * $width - $spacing} {incr k} {
+        set offset [expr {$k * $step}]
+        set clear 1e9
+        foreach column $columns {
+            lassign $column name left right
+            foreach shift [list 0.0 [expr {$width + $spacing}]] {
+                # Strap centres sit at the core's origin plus the offset
+                set first [expr {$core_llx + $offset + $shift}]
+                set index [expr {floor(($left - $first) / $pitch)}]
+                foreach i [list [expr {$index - 1}] $index [expr {$index + 1}] [expr {$index + 2}]] {
+                    set centre [expr {$first + $i * $pitch}]
+                    set gap [expr {max($left - ($centre + $width / 2), ($centre - $width / 2) - $right)}]
+                    set clear [expr {min($clear, $gap)}]
+                }
+            }
+        }
+        if {$clear >= $sram_strap_clearance} {
+            if {$chosen eq "" || abs($offset - $nominal) < abs($chosen - $nominal)} {
+                set chosen $offset
+                set chosen_clear $clear
+            }
+        }
+    }
+    if {$chosen eq ""} {
+        error "no [lindex $stripe_layers 0] offset keeps the straps $sram_strap_clearance um from every SRAM pin column"
+    }
+    lset stripe_offsets 0 [format %.3f $chosen]
+    puts [format "Grid: %s straps at offset %.3f um, %.3f um clear of every SRAM pin column" \
+        [lindex $stripe_layers 0] $chosen $chosen_clear]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -354,7 +415,11 @@ foreach layer $stripe_layers width $stripe_widths spacing $stripe_spacings pitch
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 [lindex $stripe_layers 0]]
+if {[info exists rail_cut_pitch]} {
+    add_pdn_connect -grid core -layers [list M2 [lindex $stripe_layers 0]] -cut_pitch $rail_cut_pitch
+} else {
+    add_pdn_connect -grid core -layers [list M2 [lindex $stripe_layers 0]]
+}
 foreach lower [lrange $stripe_layers 0 end-1] upper [lrange $stripe_layers 1 end] {
     set cut_pitch [dict get $stripe_cut_pitches $lower]
     if {$cut_pitch eq ""} {
@@ -383,15 +448,18 @@ if {[llength $hard_blocks]} {
     # hardened block's current is taken, in the top's analysis, at the
     # middle of its supply pins, so a wide pair of straps also crosses every
     # pin there, one for each net on either side of the middle, and takes
-    # it straight up to the grid above.
+    # it straight up to the grid above. The straps come in block_strap_count
+    # pairs centred on the middle, each within the layer's widest rule.
     if {[info exists block_strap_width]} {
         set block_width [microns [[[ord::get_db] findMaster [lindex $hard_blocks 0]] getWidth]]
         lassign $block_grid_stripe width spacing pitch offset
         add_pdn_stripe -grid blocks -layer $block_strap_layer -width $width \
             -spacing $spacing -pitch $pitch -offset $offset
-        set middle_offset [expr {$block_width / 2 - ($block_strap_width + $block_strap_spacing) / 2}]
+        set pair_pitch [expr {2 * ($block_strap_width + $block_strap_spacing)}]
+        set middle_offset [expr {$block_width / 2 - ($block_strap_count / 2.0) * $pair_pitch + $block_strap_width / 2}]
         add_pdn_stripe -grid blocks -layer $block_strap_layer -width $block_strap_width \
-            -spacing $block_strap_spacing -pitch $block_width -offset $middle_offset
+            -spacing $block_strap_spacing -pitch $pair_pitch -offset $middle_offset \
+            -number_of_straps $block_strap_count
         add_pdn_connect -grid blocks -layers [list $block_strap_layer [lindex $stripe_layers 1]]
     }
 }

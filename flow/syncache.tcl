@@ -54,7 +54,10 @@ set pin_corner_avoidance 2.0
 # shard the M7 pairs keep the 10.8 um pattern that the shard's own drop
 # analysis assumes, and a pair of 2 um straps astride the shard's middle
 # takes its current, which the top's analysis draws there, straight up
-# (specification, power grid; run r08).
+# (specification, power grid; run r08). M7 is at most 0.64 um wide, so the
+# middle takes two pairs of 0.64 um straps rather than one wide pair. The
+# rail connection from M2 up to M7 gets a cut pitch, since the default via
+# arrays stand 34 nm apart and V6 wants 45 nm.
 set rail_width           0.018
 set rail_pitch           0.54
 set stripe_layers        {M7    M8    M9}
@@ -63,12 +66,14 @@ set stripe_spacings      {0.544 1.1   1.6}
 set stripe_pitches       {10.8  5.4   10.8}
 set stripe_offsets       {2.0   4.0   4.0}
 set stripe_cut_pitches   {M7 {} M8 0.114}
+set rail_cut_pitch       {0.34 0.08}
 set supply_pin_layers    {M9}
 set block_cut_pitch      0.078
 set block_strap_layer    M7
 set block_grid_stripe    {0.544 0.544 10.8 5.4}
-set block_strap_width    2.0
-set block_strap_spacing  0.5
+set block_strap_width    0.64
+set block_strap_spacing  0.3
+set block_strap_count    2
 
 # ===========================================================================
 # Scan

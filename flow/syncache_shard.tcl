@@ -60,6 +60,8 @@ set stripe_offsets       {0.3   0.513}
 set stripe_cut_pitches   {M5 {}}
 set supply_pin_layers    {M6}
 set sram_grid_halo       0.0
+# M5 straps keep this far from each SRAM's signal pin column (M4.S.2)
+set sram_strap_clearance 0.2
 
 # ===========================================================================
 # Scan
