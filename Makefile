@@ -96,7 +96,7 @@ $(BUILD_ROOT)/$(1)/$(2).odb: $(BUILD_ROOT)/$(1)/stamps/$(2)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan,flow/spares.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route,flow/gds.py flow/picture.tcl)))

@@ -233,6 +233,14 @@ dict for {master port} $tie_masters {
 }
 global_connect
 
+# Spare cells for the late change, after tie repair so that their ties stay
+# shared
+if {[info exists spare_clusters]} {
+    source [file dirname [info script]]/spares.tcl
+    insert_spares
+    global_connect
+}
+
 # ===========================================================================
 # Setup repair and detailed placement
 # ===========================================================================

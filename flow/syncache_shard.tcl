@@ -64,6 +64,35 @@ set sram_grid_halo       0.0
 set sram_strap_clearance 0.2
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# About 300 spare cells for the late change (specification, late change):
+# a 32-bit compare and write-enable and result logic beside the decide
+# logic in the south band, where the S3 registers sit, and a cluster in
+# each way's pin channel beside the record write path. Gates and scan
+# flops, inputs tied low, one tie cell for every four spares.
+set spare_clock      clk
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_tie_group  4
+set spare_channel_mix {
+    XOR2xp5_ASAP7_75t_R   16  NAND2xp5_ASAP7_75t_R 6  NOR2xp33_ASAP7_75t_R 6
+    INVx1_ASAP7_75t_R      4  AOI22xp5_ASAP7_75t_R 4  SDFHx1_ASAP7_75t_R   4
+}
+set spare_clusters [list \
+    decide [list centroid {^u_pipeline\\?\.back_(match|insert_way|bucket|slot)}] {
+        XNOR2xp5_ASAP7_75t_R 32  NAND2xp5_ASAP7_75t_R 16  NOR2xp33_ASAP7_75t_R 16
+        INVx1_ASAP7_75t_R    12  NAND3xp33_ASAP7_75t_R 8  NOR3xp33_ASAP7_75t_R  8
+        AOI22xp5_ASAP7_75t_R  8  OAI22xp5_ASAP7_75t_R  8  AND2x2_ASAP7_75t_R    8
+        OR2x2_ASAP7_75t_R     8  SDFHx1_ASAP7_75t_R   16
+    } \
+    way0 {channel {u_record_ram0.u_macro u_record_ram1.u_macro}} $spare_channel_mix \
+    way1 {channel {u_record_ram2.u_macro u_record_ram3.u_macro}} $spare_channel_mix \
+    way2 {channel {gen_record_way2.u_record_ram4.u_macro gen_record_way2.u_record_ram5.u_macro}} $spare_channel_mix \
+    way3 {channel {gen_record_way3.u_record_ram6.u_macro gen_record_way3.u_record_ram7.u_macro}} $spare_channel_mix \
+]
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 

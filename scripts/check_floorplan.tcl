@@ -373,13 +373,50 @@ foreach port $scan_ports {
     puts "chain $chain: $length flops, $next_shard_chain shard chains"
 }
 
+# A spare flop for the late change (named spare_*) stays off the chains:
+# D, SI and SE tied low by a tie cell, its output read by nothing.
+proc is_spare_flop {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {D SI SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            return 0
+        }
+    }
+    set out [[$inst findITerm QN] getNet]
+    if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+        return 0
+    }
+    return 1
+}
+
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^SDF} $master] && ![dict exists $on_chain [$inst getName]]} {
-        fail "scan flop [$inst getName] is on no chain"
+        if {[is_spare_flop $inst]} {
+            incr spare_flops
+        } else {
+            fail "scan flop [$inst getName] is on no chain"
+        }
     } elseif {[regexp {^(DFF|ASYNC_DFF)} $master] && ($scan_exclude_pattern eq "" || ![regexp $scan_exclude_pattern [$inst getName]])} {
         fail "flop [$inst getName] is no scan flop"
     }
+}
+
+if {$spare_flops} {
+    puts "$spare_flops spare flops off the chains, inputs tied low, outputs open"
 }
 
 # ===========================================================================
