@@ -86,6 +86,16 @@ if {!$use_slvt} {
     lappend barred_cells *_ASAP7_75t_SL
 }
 
+# The HB cells are delay cells for hold repair alone. Left free, slew and
+# setup repair take HB1xp67 as the smallest buffer, and each later pass puts
+# another in front of the weak one, so chains of them grow on long nets.
+set hold_cells {
+    HB1xp67_ASAP7_75t_*
+    HB2xp67_ASAP7_75t_*
+    HB3xp67_ASAP7_75t_*
+    HB4xp67_ASAP7_75t_*
+}
+
 set tap_cell    TAPCELL_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
@@ -132,6 +142,15 @@ proc load_stage {stage} {
     source $platform/setRC.tcl
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set_dont_use $barred_cells
+    set_dont_use $::hold_cells
+}
+
+proc repair_hold {args} {
+    global hold_cells barred_cells
+    unset_dont_use $hold_cells
+    set_dont_use $barred_cells
+    repair_timing -hold {*}$args
+    set_dont_use $hold_cells
 }
 
 proc write_stage {stage} {
@@ -260,19 +279,69 @@ proc move_constant_port_drivers {buffer_cell} {
     return $moved
 }
 
+# Each pass of slew repair that finds a long net still too slow puts one
+# more buffer beside its driver, in front of the buffer that the pass before
+# put there, so a chain of small buffers grows at the driver while the last
+# one still drives the long wire. After each pass every repair buffer whose
+# only load is another buffer within 10 um goes, which leaves the last one of
+# each chain and the repeaters along long wires.
+# Clock, hold, port and spare cells are left alone.
+proc remove_buffer_chains {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^(load_slew|rebuffer|wire|max_length|split)\d+$} $name]
+            || ![regexp {^BUFx} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set load [[lindex $loads 0] getInst]
+        lassign [$inst getLocation] x y
+        lassign [$load getLocation] load_x load_y
+        set distance [expr {(abs($x - $load_x) + abs($y - $load_y)) / double([$block getDbUnitsPerMicron])}]
+        if {[regexp {^BUFx} [[$load getMaster] getName]] && ![$load isDoNotTouch] && $distance < 10.0} {
+            lappend names $name
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "Buffer chains: [llength $names] buffers removed"
+    return [llength $names]
+}
+
+proc repair_slew {args} {
+    repair_design {*}$args
+    remove_buffer_chains
+}
+
 # Slew, load and fanout repair at layout with the given ports' case
 # analysis lifted, so that nets which a test-mode constant holds still in
 # the functional modes, such as the scan links to the ports, meet their
 # limits in every mode. The case values are set again afterwards.
 proc repair_design_all_modes {free_cases args} {
-    repair_design {*}$args
+    repair_slew {*}$args
     if {[llength $free_cases] == 0} {
         return
     }
     foreach {port value} $free_cases {
         unset_case_analysis [get_ports $port]
     }
-    repair_design {*}$args
+    repair_slew {*}$args
     foreach {port value} $free_cases {
         set_case_analysis $value [get_ports $port]
     }

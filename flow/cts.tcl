@@ -50,11 +50,11 @@ puts [format "Tree built: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $bu
 # Repair
 # ===========================================================================
 
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $cts_setup_margin
 # Without -hold_missed_only the repair also pads every end that meets the
 # margin narrowly, which took about 1,800 more cells by the end of routing.
-repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only
+repair_hold -hold_margin $cts_hold_margin -hold_missed_only
 restore_port_buffers $port_buffer
 detailed_placement
 optimize_mirroring

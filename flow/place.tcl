@@ -218,7 +218,7 @@ puts "Scan chains: $chain_lengths"
 move_constant_port_drivers $port_buffer
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
+repair_slew
 
 # Each load of a tie cell gets its own tie, placed beside it.
 set tie_masters {}

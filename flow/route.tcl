@@ -59,7 +59,7 @@ puts [format "Global route: %d edges over capacity; setup WNS %.1f ps, TNS %.1f 
 global_route -start_incremental
 repair_design_all_modes $electrical_free_cases -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only
+repair_hold -hold_margin $route_hold_margin -hold_missed_only
 restore_port_buffers $port_buffer
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
@@ -95,13 +95,13 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "Routed: setup WNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps (slow)" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+repair_hold -hold_margin $routed_hold_margin -hold_missed_only
 # Hold buffers on a net that also feeds a setup-critical end can take that
 # end's slack; where a level sets a routed setup margin, setup is repaired
 # on the same extracted wires and hold checked once more.
 if {[info exists routed_setup_margin]} {
     repair_timing -setup -setup_margin $routed_setup_margin
-    repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
+    repair_hold -hold_margin $routed_hold_margin -hold_missed_only
 }
 detailed_placement
 global_route -end_incremental
