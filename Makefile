@@ -170,11 +170,17 @@ early: $(BUILD_ROOT)/syncache_shard/place.odb $(BUILD_ROOT)/syncache/synth/synca
 	$(SIGNOFF_RUN) signoff/syncache.toml --early $(BUILD_ROOT)/syncache/synth/syncache.v --out $(BUILD_ROOT)/signoff/syncache.early
 
 # Both levels are judged even when the first fails, and the own checks run
-# after them, so that every miss of a run is seen.
+# after them, so that every miss of a run is seen. The top takes the shards'
+# power from the shard's run just made, so it is judged only if that run was
+# whole and read the shard files that the top reads.
 signoff: $(BUILD_ROOT)/syncache_shard/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard || status=1; \
-	$(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache || status=1; \
+	if scripts/shard_run_current --build-root $(BUILD_ROOT); then \
+	    $(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache || status=1; \
+	else \
+	    status=1; \
+	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
