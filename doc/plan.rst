@@ -92,7 +92,7 @@ Result stations          one register stage on the way from columns 0 and 3
 Merge buffers            two entries per shard, 2 result credits per shard
 Arbiters                 one round-robin arbiter per egress link
 Link registers           one per egress link, with a spare entry
-Output buffers           output register and skid entry per link, at the port
+Output buffers           two entries and a read pointer per link, at the port
 Middle registers         tick, clear, configuration, status and events
 Column pair registers    the same for two columns, and their request credits
 APB completer            register file, write refusal, counter read requests
@@ -127,13 +127,14 @@ order among the heads of its kind and works from registered state alone. A
 grant moves the head into the link register beside the arbiter, which drives
 the wires to the output buffer at the east end of the die, about 600 um away.
 
-The output buffer holds two entries. The output register drives the port from
-its flops, and the skid entry takes the record that arrives while the port
-holds the output register. The ready inputs arrive 450 ps (promotion) and
-550 ps (SYN-ACK) into the cycle, so they only select what the two entries load
-and set their valid bits. The output buffer offers room to the link register
-while its skid entry is empty, and the link register offers room to the
-arbiter while its own spare entry is empty. Both flags come from flops, so no
+The output buffer holds two entries, written in turn from the link register
+and read in turn by the port. The port's data come from the entry that the
+read pointer selects. The ready inputs arrive 450 ps (promotion) and 550 ps
+(SYN-ACK) into the cycle, so they reach only the read pointer and the two
+occupancy flags. The entries load on registered state alone, each through its
+own clock gate. The output buffer offers room to the link register while one
+entry is free, and the link register offers room to the arbiter while its
+own spare entry is empty. Both flags come from flops, so no
 ready input reaches the arbiter, and each link carries one record a cycle
 while its port is ready.
 

@@ -35,7 +35,7 @@ set keepout_pin_gap      2.0
 # buffers in the spine, whose result buses would overflow the spine if they
 # were drawn into the zone.
 set zone_patterns {
-    east {^u_(promo|synack)_egress\.(u_)?(output|skid)_}
+    east {^u_(promo|synack)_egress\.(u_)?(output_|entry[01]_|read_pointer|write_pointer)}
 }
 
 # Taps

@@ -143,60 +143,71 @@ end
 // Output buffer
 // ===========================================================================
 
-// The output register drives the port from its flops, and the skid entry
-// takes the record that arrives while the port holds the output register.
-// The port budgets count from the registers' mean clock arrival. The output
-// register therefore runs on the free clock, since a gated branch of the
-// tree reaches its registers well after the mean, and it holds its record
-// through its data input. The skid entry's clock gate opens on registered
-// state alone, whenever the entry may load, because a clock gate's enable is
-// timed against the gate's own clock, which runs ahead of that mean. The
-// late ready input thus only picks between the new record and the held one
-// at the data inputs and sets the valid bits.
+// Two entries, written in turn from the link register and read in turn by
+// the port. The port's data come from the entry that the read pointer
+// selects, so the late ready input reaches only the read pointer and the
+// two occupancy flags. Each entry loads through its own clock gate, whose
+// enable comes from registered state alone, and holds its record until the
+// port has taken it. A ready input that reached the load of every data
+// flop, as a held output register needs, was a fan-out that the port
+// budget could not carry.
+reg         write_pointer;
+reg         read_pointer;
 reg         output_valid;
-reg [291:0] output_data;
-reg         skid_valid;
-reg [291:0] skid_data;
+reg         output_full;
+reg [291:0] entry0_data;
+reg [291:0] entry1_data;
 
-assign output_room = ~skid_valid;
+assign output_room = ~output_full;
 
-wire arrive      = link_valid & ~skid_valid;
-wire output_open = skid_valid | arrive;
-wire skid_open   = arrive & output_valid;
-wire output_load = (~output_valid | ready) & output_open;
-wire skid_load   = skid_open & ~ready;
-wire skid_clk;
+wire arrive      = link_valid & ~output_full;
+wire take        = output_valid & ready;
+wire entry0_load = arrive & ~write_pointer;
+wire entry1_load = arrive & write_pointer;
+wire entry0_clk;
+wire entry1_clk;
 
-syncache_clock_gate u_skid_gate (
+syncache_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      (skid_open),
+    .enable      (entry0_load),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .gated_clk   (entry0_clk)
 );
 
-wire [291:0] output_next = skid_valid ? skid_data : link_data;
+syncache_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (entry1_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+);
 
-always @(posedge clk) begin
-    output_data <= output_load ? output_next : output_data;
+always @(posedge entry0_clk) begin
+    entry0_data <= link_data;
 end
 
-always @(posedge skid_clk) begin
-    skid_data <= skid_load ? link_data : skid_data;
+always @(posedge entry1_clk) begin
+    entry1_data <= link_data;
 end
 
+// Occupancy: output_valid for one entry or two, output_full for two. No
+// record arrives while both are full.
 always @(posedge clk) begin
     if (!rst_n) begin
-        output_valid <= 1'b0;
-        skid_valid   <= 1'b0;
+        write_pointer <= 1'b0;
+        read_pointer  <= 1'b0;
+        output_valid  <= 1'b0;
+        output_full   <= 1'b0;
     end else begin
-        output_valid <= skid_valid | arrive | (output_valid & ~ready);
-        skid_valid   <= (skid_valid & ~ready) | skid_load;
+        write_pointer <= write_pointer ^ arrive;
+        read_pointer  <= read_pointer ^ take;
+        output_valid  <= arrive | output_full | (output_valid & ~take);
+        output_full   <= (output_full & ~take) | (output_valid & arrive & ~take);
     end
 end
 
 assign valid = output_valid;
-assign data  = output_data;
+assign data  = read_pointer ? entry1_data : entry0_data;
 
-assign empty = ~link_valid & ~spare_valid & ~output_valid & ~skid_valid;
+assign empty = ~link_valid & ~spare_valid & ~output_valid;
 
 endmodule
