@@ -719,26 +719,34 @@ Clock gates are ICG cells behind a wrapper. Their test enable is driven by
 
 Each shard has M1 and M2 follow-pin rails, M5 and M6 stripes and its supply
 pins on M6. The M5 stripes cross the SRAMs and drop to their M4 supply rails.
-The top adds M7, M8 and M9 stripes and is fed from bumps on M9. The M7 stripes
-land on the shards' M6 supply pins.
+An SRAM's supply rails end 24 nm short of its signal pins, so the M5 pattern
+is offset until every strap stands at least 0.2 um from each SRAM's pin
+column. A via closer to the pin edge breaks the 40 nm M4 spacing to the
+pin's wire. The top adds M7, M8 and M9 stripes and is fed from bumps on M9.
+The M7 stripes land on the shards' M6 supply pins. Every stacked via array
+above M6, and the one from the M2 rails to M7, has a cut pitch that keeps
+45 nm between cuts.
 
 =========  ==========  ============  =========  =========================
 Layer      Width (um)  Spacing (um)  Pitch      Use
 =========  ==========  ============  =========  =========================
 M7         0.544       0.544         10.8       VSS and VDD pair, over the
                                                 spine and over each shard
-M7         2.0         0.5           one pair   VSS and VDD straps astride
-                                                the middle of each shard
+M7         0.64        0.3           1.88       two VSS and VDD pairs
+                                                astride the middle of each
+                                                shard
 M8         1.6         1.1           5.4        supply only
 M9         1.6         1.6           10.8       supply only, top pins
 =========  ==========  ============  =========  =========================
 
 Over each shard the M7 pairs lie 10.8 um apart, as the shard's own drop
 analysis assumes for its feed points. The analysis of the top takes a
-shard's whole current at the middle of its M6 supply pins. A pair of 2 um
-straps, one each side of that line, crosses every pin there and carries the
-current straight to M8 and M9. Without it, the current ran up to 6 um along
-the 0.288 um pins to the nearest 0.544 um strap, and the drop reached 3.9%.
+shard's whole current at the middle of its M6 supply pins. Two pairs of
+0.64 um straps, centred on that line, cross every pin there and carry the
+current straight to M8 and M9. M7 may be at most 0.64 um wide, so the
+straps come in pairs rather than one wide pair. Without them, the current
+ran up to 6 um along the 0.288 um pins to the nearest 0.544 um strap, and
+the drop reached 3.9%.
 M8 and M9 carry no signals, so they are drawn far denser than in the first
 plan (21.6 um): M9 at 10.8 um, and M8 at 5.4 um, which takes the current
 from the bumps to the shards' middle straps over twice as many paths.
