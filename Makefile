@@ -21,7 +21,7 @@ SIGNOFF_RUN   = signoff run -j $(THREADS)
 CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
-        equiv early signoff checks check-cases ci ci-signoff ci-flow ci-equiv ci-early \
+        equiv early signoff checks cells check-cases ci ci-signoff ci-flow ci-equiv ci-early \
         ci-floorplan clean FORCE
 
 # ===========================================================================
@@ -223,6 +223,10 @@ check-flat_timing:
 	$(CHECK_ENV) $(PNR) scripts/flat_timing.tcl
 
 # Each own check against inputs broken on purpose, which it must fail
+# Placed cells of each level by kind, against the planned size
+cells: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
+	scripts/cell_table --build-root $(BUILD_ROOT)
+
 check-cases: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	@for script in tests/cases/*/run.sh; do \
 	    echo "cases of $$(basename $$(dirname $$script))"; \
