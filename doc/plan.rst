@@ -906,12 +906,18 @@ reset_access         a descriptor and an APB access in the first cycle after eac
 dr1                  one SYN in an idle shard, every retransmit and the expiry at
                      its tick
 dr2                  four due ways in one bucket and one in another, four
-                     retransmits, four expiries, the other bucket, exact counters
+                     retransmits, four expiries, the other bucket, exact counters,
+                     and a slot reused one wheel turn after its sweep, whose lone
+                     retransmit leaves within its tick period
 dr3                  one SYN tuple every cycle over several ticks, other entries of
-                     that shard retransmit, overrun counter at 0
+                     that shard retransmit, overrun counter at 0, and no tick
+                     dropped after a core reset that followed a full wheel slot
 dr4                  disable under backpressure, key write refused until idle, new
                      keys, old ACKs miss and are counted, new handshakes complete
-dr5                  a bucket filled over more than 64 ticks evicts its oldest entry
+dr5                  a bucket filled over more than 64 ticks evicts its oldest entry,
+                     and in every shard expiries beside valid ways leave their
+                     fingerprints and age order, so that an ACK and an eviction
+                     find them
 ===================  ==============================================================
 
 11.2 Other checks

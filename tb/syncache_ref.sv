@@ -235,6 +235,49 @@ package syncache_ref;
       return 1'b0;
     endfunction
 
+    // Input bits to flip so that H[26:0] changes by the given amount, which
+    // sets the fingerprint as well as the shard and bucket
+    function bit hash_flips(bit [191:0] key, bit [26:0] change, output bit [159:0] flips);
+      bit [26:0]  value;
+      bit [159:0] mask;
+      bit [26:0]  wide_value [27];
+      bit [159:0] wide_mask  [27];
+      bit         wide_used  [27];
+      bit         placed;
+      flips = '0;
+      for (int b = 0; b < 27; b++)
+        wide_used[b] = 1'b0;
+      for (int i = 16; i < 64; i++) begin
+        value   = key[i + 1 +: 27];
+        mask    = '0;
+        mask[i] = 1'b1;
+        placed  = 1'b0;
+        for (int b = 26; b >= 0; b--) begin
+          if (!placed && value[b]) begin
+            if (wide_used[b]) begin
+              value ^= wide_value[b];
+              mask  ^= wide_mask[b];
+            end else begin
+              wide_value[b] = value;
+              wide_mask[b]  = mask;
+              wide_used[b]  = 1'b1;
+              placed        = 1'b1;
+            end
+          end
+        end
+      end
+      value = change;
+      for (int b = 26; b >= 0; b--) begin
+        if (value[b]) begin
+          if (!wide_used[b])
+            return 1'b0;
+          value ^= wide_value[b];
+          flips ^= wide_mask[b];
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // Input bits to flip so that H[10:0] changes by the given amount
     function bit flips_for(bit [10:0] change, output bit [159:0] flips);
       bit [10:0] value;

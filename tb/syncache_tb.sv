@@ -570,6 +570,28 @@ module syncache_tb;
     return d;
   endfunction
 
+  // A SYN whose hash selects the given shard, bucket and fingerprint
+  function automatic descriptor_t syn_with_fingerprint(int shard, int bucket, bit [15:0] fingerprint);
+    descriptor_t d;
+    bit [31:0]   hash;
+    bit [159:0]  tuple;
+    bit [159:0]  flips;
+    bit [26:0]   want;
+    d     = random_syn();
+    d.raddr[127:32] = {80'h0, 16'hFFFF};
+    tuple = tuple_of(d.raddr, d.rport, d.listener);
+    hash  = toeplitz(model.hash_key, tuple);
+    want  = {fingerprint, 8'(bucket), 3'(shard)};
+    if (!solver.hash_flips(model.hash_key, hash[26:0] ^ want, flips))
+      fail("hash key gives no tuple for the wanted fingerprint");
+    tuple ^= flips;
+    {d.raddr, d.rport, d.listener} = tuple;
+    hash = toeplitz(model.hash_key, tuple);
+    if (hash[26:0] != want)
+      fail("tuple search missed its fingerprint");
+    return d;
+  endfunction
+
   function automatic descriptor_t ack_for(descriptor_t syn);
     descriptor_t d;
     d     = random_fields(1'b1);
@@ -1691,6 +1713,62 @@ module syncache_tb;
     if (model.count[CNT_PROMOTE] != SHARDS * 4 * WAYS || model.count[CNT_RETRANSMIT] != SHARDS * 63
         || model.count[CNT_EXPIRE] != 0)
       fail("model did not promote every entry after its planned retransmits");
+
+    dr2_swept_slot_reused();
+  endtask
+
+  // A tick empties the wheel slot that it takes, so one wheel turn later the
+  // slot holds only what was written to it since. In every shard, entries of
+  // buckets 0 to 79 are due at one slot in the first turn and entries of
+  // buckets 80 to 159 at the same slot in the second, each promoted before
+  // its tick. One entry of bucket 255 is left to retransmit in the second
+  // turn. A sweep of the 80 buckets of one turn ends well inside the tick
+  // period, one of all 160 would not, so its SYN-ACK shows which were taken.
+  task automatic dr2_swept_slot_reused();
+    descriptor_t tuple [SHARDS][161];
+    int          counts [COUNTERS];
+    int          half;
+    int          shards;
+    int          counters;
+    // Bounds held in variables, so that the simulator keeps these loops rolled
+    half     = 80;
+    shards   = SHARDS;
+    counters = COUNTERS;
+    restart(500, 8, 1);
+    for (int c = 0; c < counters; c++)
+      counts[c] = int'(model.count[c]);
+    for (int j = 0; j < shards; j++)
+      for (int n = 0; n <= 2 * half; n++)
+        tuple[j][n] = syn_for(j, n < 2 * half ? n : 255);
+
+    // Shard j takes the SYNs of a turn after tick j + 1, due at tick j + 9,
+    // and their ACKs after tick j + 2. The lone entry comes in the second.
+    for (int turn = 0; turn < 2; turn++)
+      for (int j = 0; j <= shards; j++) begin
+        wait_tick(64 * turn + j + 1, 100);
+        if (turn == 1 && j < shards)
+          send(tuple[j][2 * half], 1'b1);
+        for (int b = half * turn; b < half * (turn + 1); b++) begin
+          if (j < shards)
+            send(tuple[j][b], 1'b1);
+          if (j > 0)
+            send(ack_for(tuple[j - 1][b]), 1'b1);
+        end
+        wait_drained();
+      end
+
+    // The lone entries are promoted after their retransmit at tick j + 73
+    for (int j = 0; j < shards; j++) begin
+      wait_tick(j + 74, 100);
+      send(ack_for(tuple[j][2 * half]), 1'b1);
+      wait_drained();
+    end
+    check_counter(CNT_RETRANSMIT, "after the second wheel turn");
+    check_counter(CNT_PROMOTE, "after the second wheel turn");
+    if (int'(model.count[CNT_RETRANSMIT]) - counts[CNT_RETRANSMIT] != SHARDS
+        || int'(model.count[CNT_PROMOTE]) - counts[CNT_PROMOTE] != SHARDS * (2 * half + 1)
+        || int'(model.count[CNT_EXPIRE]) - counts[CNT_EXPIRE] != 0)
+      fail("model did not retransmit each lone entry once and promote every entry");
   endtask
 
   // DR3: a single-tuple SYN flood across several ticks
@@ -1734,6 +1812,44 @@ module syncache_tb;
     check_counter(CNT_OVERRUN, "after the flood");
     if (model.count[CNT_EXPIRE] != 9 || model.count[CNT_RETRANSMIT] != 27)
       fail("model did not give 27 retransmits and nine expiries");
+
+    dr3_reset_after_full_slot();
+  endtask
+
+  // With ticks stopped every shard fills 200 buckets of one wheel slot and
+  // promotes them, then a core reset clears the tables. The wheel is empty
+  // after it, so a tick every 300 cycles finds nothing to sweep and none is
+  // dropped, even when an ACK that misses is the first operation after the
+  // enable. A sweep of the 200 old buckets would take more than two periods.
+  task automatic dr3_reset_after_full_slot();
+    descriptor_t tuple [SHARDS][200];
+    int          filled;
+    int          shards;
+    // Bounds held in variables, so that the simulator keeps these loops rolled
+    filled = 200;
+    shards = SHARDS;
+    reconfigure(0, 8, 1);
+    enable();
+    for (int s = 0; s < shards; s++)
+      for (int b = 0; b < filled; b++)
+        tuple[s][b] = syn_for(s, b);
+    for (int b = 0; b < filled; b++)
+      for (int s = 0; s < shards; s++)
+        send(tuple[s][b], 1'b0);
+    for (int b = 0; b < filled; b++)
+      for (int s = 0; s < shards; s++)
+        send(ack_for(tuple[s][b]), 1'b0);
+    wait_drained();
+
+    restart(300, 8, 1);
+    for (int s = 0; s < shards; s++)
+      send(ack_for(syn_for(s, 250)), 1'b1);
+    wait_drained();
+    wait_tick(12, 100);
+    check_counter(CNT_OVERRUN, "after the ticks that follow the core reset");
+    check_counter(CNT_ACK_MISS, "after the ticks that follow the core reset");
+    if (model.count[CNT_ACK_MISS] != SHARDS || model.count[CNT_OVERRUN] != 0)
+      fail("model did not count one missing ACK a shard and no overrun");
   endtask
 
   // DR4: configuration change against traffic in flight
@@ -1971,6 +2087,84 @@ module syncache_tb;
     if (model.count[CNT_EVICT] != 2 || model.count[CNT_PROMOTE] != 1 || model.count[CNT_DUPLICATE] != 1
         || model.count[CNT_ACK_MISS] != 4 || model.count[CNT_RETRANSMIT] != 9)
       fail("model did not follow the planned evictions");
+
+    dr5_expiry_beside_live_ways();
+  endtask
+
+  // Expiries in a bucket whose other ways stay valid, in every shard. The
+  // ways that stay keep their fingerprint and their place in the age order,
+  // so the ACK of the younger one promotes it and the next SYN into the full
+  // bucket evicts the older one. Their fingerprints are all ones or all zeros.
+  task automatic dr5_expiry_beside_live_ways();
+    // Tuples of one shard: 0 promoted at once, 1 and 2 expire, 3 the older
+    // and 4 the younger that stay, 5 to 7 fill the bucket, 8 evicts
+    descriptor_t tuple [SHARDS][9];
+    descriptor_t later [SHARDS][$];
+    int          bucket;
+    int          counts [COUNTERS];
+    int          shards;
+    int          count;
+    int          counters;
+    bit [15:0]   fingerprint;
+    // Bounds held in variables, so that the simulator keeps these loops rolled
+    shards   = SHARDS;
+    count    = 9;
+    counters = COUNTERS;
+    restart(400, 2, 0);
+    bucket = rng.below(BUCKETS);
+    for (int c = 0; c < counters; c++)
+      counts[c] = int'(model.count[c]);
+    for (int s = 0; s < shards; s++)
+      for (int n = 0; n < count; n++) begin
+        fingerprint = (s % 2 == n % 2) ? 16'hFFFF : 16'h0000;
+        if (n == 3 || n == 4)
+          tuple[s][n] = syn_with_fingerprint(s, bucket, fingerprint);
+        else
+          tuple[s][n] = syn_for(s, bucket);
+      end
+
+    // After tick 1: two entries that expire at tick 3, beside a way 0 that
+    // is promoted at once and so left free
+    wait_tick(1, 100);
+    for (int s = 0; s < shards; s++) begin
+      for (int n = 0; n < 3; n++)
+        send(tuple[s][n], 1'b1);
+      send(ack_for(tuple[s][0]), 1'b1);
+    end
+    wait_drained();
+
+    // After tick 2: the entries that stay take ways 0 and 3
+    wait_tick(2, 100);
+    for (int s = 0; s < shards; s++)
+      for (int n = 3; n < 5; n++)
+        send(tuple[s][n], 1'b1);
+    wait_drained();
+
+    // After the expiries of tick 3: promote the younger, fill the bucket,
+    // evict the older with one more SYN, and ACK every tuple
+    wait_tick(3, 100);
+    for (int s = 0; s < shards; s++) begin
+      later[s].push_back(ack_for(tuple[s][4]));
+      for (int n = 5; n < count; n++)
+        later[s].push_back(tuple[s][n]);
+      later[s].push_back(ack_for(tuple[s][3]));
+      for (int n = 5; n < count; n++)
+        later[s].push_back(ack_for(tuple[s][n]));
+    end
+    for (int k = 0; k < 2 * count - 8; k++)
+      for (int s = 0; s < shards; s++)
+        send(later[s][k], 1'b1);
+    wait_drained();
+    wait_tick(5, 100);
+    check_counter(CNT_PROMOTE, "after the expiries beside live ways");
+    check_counter(CNT_EVICT, "after the expiries beside live ways");
+    check_counter(CNT_ACK_MISS, "after the expiries beside live ways");
+    check_counter(CNT_EXPIRE, "after the expiries beside live ways");
+    if (int'(model.count[CNT_PROMOTE]) - counts[CNT_PROMOTE] != 6 * SHARDS
+        || int'(model.count[CNT_EVICT]) - counts[CNT_EVICT] != SHARDS
+        || int'(model.count[CNT_ACK_MISS]) - counts[CNT_ACK_MISS] != SHARDS
+        || int'(model.count[CNT_EXPIRE]) - counts[CNT_EXPIRE] != 2 * SHARDS)
+      fail("model did not follow the planned expiries beside live ways");
   endtask
 
   // Cases found by the protocol models
@@ -2282,9 +2476,10 @@ module syncache_tb;
       "workload":     watchdog_cycles = 40000;
       "latency":      watchdog_cycles = 20000;
       "backpressure": watchdog_cycles = 40000;
-      "dr5":          watchdog_cycles = 30000;
+      "dr5":          watchdog_cycles = 40000;
       "dr1":          watchdog_cycles = 60000;
-      "dr2":          watchdog_cycles = 40000;
+      "dr2":          watchdog_cycles = 100000;
+      "dr3":          watchdog_cycles = 40000;
       "dr4":          watchdog_cycles = 80000;
       "models":       watchdog_cycles = 40000;
       default:        watchdog_cycles = 25000;
