@@ -30,11 +30,14 @@ r07    syncache        sign-off         +17.5     0           -5.7      230 edge
 r08    syncache        supply grid      n/a       n/a         n/a       n/a       n/a    n/a
 r09    syncache_shard  sign-off         +117.8    0           +8.2      4 edges   0      4,136
 r09    syncache        sign-off         +1.9      0           +14.1     183 edges 0      10,032
+r10    syncache_shard  sign-off         +65.7     0           +7.1      2 edges   0      4,154
+r10    syncache        sign-off         +30.0     0           +13.7     481 edges 0      9,519
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
 for the egress change. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+review finding or a failing test. The egress output buffer changed once
+since, for the ready inputs' budget that run r09 reported.
 
 2 Records
 =========
@@ -50,6 +53,7 @@ The records are kept one file per run:
 - ``r07_first_signoff.rst``
 - ``r08_top_grid_bumps.rst``
 - ``r09_second_signoff.rst``
+- ``r10_closure.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is

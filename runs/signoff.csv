@@ -3,32 +3,32 @@ syncache,bench_latency_cycles,14
 syncache,bench_rx_per_kcycle,1000
 syncache,bench_window_end_ns,7243
 syncache,bench_window_start_ns,3243
-syncache,cell_area_um2,10032.3
+syncache,cell_area_um2,9519.02
 syncache,core_area_um2,442719
 syncache,die_area_um2,449362
 syncache,excepted_endpoints,1482
 syncache,exceptions,20
-syncache,hold_slack_ns,0.014115
+syncache,hold_slack_ns,0.013718
 syncache,max_delays_ns,1
 syncache,period_ns,1
-syncache,power_mw,593.936
-syncache,setup_slack_ns,0.001931
-syncache,synth_cells,37827
-syncache,timed_endpoints,52247
-syncache,wire_length_um,2.10703e+06
+syncache,power_mw,592.369
+syncache,setup_slack_ns,0.029958
+syncache,synth_cells,35439
+syncache,timed_endpoints,52267
+syncache,wire_length_um,2.01141e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243
 syncache_shard,bench_window_start_ns,3243
-syncache_shard,cell_area_um2,4135.49
+syncache_shard,cell_area_um2,4154.38
 syncache_shard,core_area_um2,34105.1
 syncache_shard,die_area_um2,34955.8
 syncache_shard,excepted_endpoints,0
 syncache_shard,exceptions,2
-syncache_shard,hold_slack_ns,0.008249
+syncache_shard,hold_slack_ns,0.00707
 syncache_shard,period_ns,1
-syncache_shard,power_mw,71.8699
-syncache_shard,setup_slack_ns,0.117825
+syncache_shard,power_mw,71.7408
+syncache_shard,setup_slack_ns,0.065749
 syncache_shard,synth_cells,17740
 syncache_shard,timed_endpoints,32230
-syncache_shard,wire_length_um,306870
+syncache_shard,wire_length_um,305447
