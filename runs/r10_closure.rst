@@ -73,7 +73,7 @@ syncache_shard  seed 1   76 of 378        0          31,527
 syncache_shard  seed 2   76 of 378        0          32,143
 syncache        default  928 of 4,640     0          763,089
 syncache        seed 1   928 of 4,640     0          754,545
-syncache        seed 2   928 of 4,640     running    running
+syncache        seed 2   928 of 4,640     0          753,853
 ==============  =======  ===============  =========  ==============
 
 The default draws are part of the whole runs above; the other draws ran
@@ -113,8 +113,6 @@ alone.
 5 Open
 ======
 
-- The top's third DRC draw (``--seed 2``) had not finished when this
-  record was written; its result is added below when it ends.
 - Three mutants survive, each argued and not proved to change nothing at
   the ports or registers: shard #102 of the default draw (the slot pointer
   restarts at 32 after a clear, and all slot arithmetic wraps at 64),

@@ -46,7 +46,7 @@ commit; the egress output buffer changed once since, for the top's
 | Port skew | at most 50 ps | shard 13.3 ps, top 34.5 ps | r10 |
 | Coverage | 90% of lines and branches | top 98.8% and 97.1%, shard 100% | r10 |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 and 20, shard 30 and 19 | r10 |
-| DRC | no marker | none on three draws of each level (top's third: below) | r10 |
+| DRC | no marker | none on three draws of each level | r10 |
 
 The placed cells by kind, from `make cells` on the run r10 databases. The
 design column is the top plus eight shards; the plan's 228,000 cells are
@@ -68,14 +68,13 @@ Closed since run r09: the top's DRC (M7 strap width, V6 via spacing, and
 the shard's M4 spacing at an SRAM pin edge, each fixed in the grid
 scripts), the `synack_ready` and `promo_ready` budgets (the ready input now
 reaches three flops of a two-entry output buffer), flat hold (from -0.5 to
-+2.6 ps), and the spare cells. `make signoff` now judges the top only on a
++2.6 ps), the spare cells, and the DRC draws (default, `--seed 1` and
+`--seed 2` of each level, all clean). `make signoff` now judges the top only on a
 whole shard run of the current shard files. `runs/r10_closure.rst` holds
 the record, with the DRC draws.
 
 Open:
 
-- The top's third DRC draw (`--seed 2`) was still running at this commit;
-  `runs/r10_closure.rst` gives its result once it ends.
 - Three mutants survive that, by reasoning not proof, change nothing at the
   ports or registers (shard #102 and #108, top #12; run r10 lists them).
 - Flat hold is met by only 2.6 ps, on `rx_data` into the ingress
