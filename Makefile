@@ -22,7 +22,7 @@ CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
         equiv early signoff checks cells check-cases ci ci-signoff ci-flow ci-equiv ci-early \
-        ci-floorplan clean FORCE
+        ci-floorplan eco-rtl eco-bench clean FORCE
 
 # ===========================================================================
 # Content stamps
@@ -145,6 +145,35 @@ bench:
 
 model:
 	model/run.sh
+
+# ===========================================================================
+# Late change
+# ===========================================================================
+
+ECO_DIR     = $(BUILD_ROOT)/eco
+ECO_PATCHES = eco/late_change.patch eco/late_change_bench.patch
+
+# Fresh copies of rtl/ and tb/ with the late change applied. The patches
+# must apply without fuzz or offset, since rtl/ and tb/ are frozen, and a
+# failed patch leaves no copy behind.
+eco-rtl:
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/stage
+	@mkdir -p $(ECO_DIR)/stage
+	@cp -r rtl tb $(ECO_DIR)/stage/
+	@: > $(ECO_DIR)/patch.log
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_DIR)/stage -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
+	        -i $(CURDIR)/$$patch >> $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }; \
+	done
+	@if grep -q "offset\|fuzz" $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "a late-change patch does not apply cleanly"; exit 1; fi
+	@mv $(ECO_DIR)/stage/rtl $(ECO_DIR)/stage/tb $(ECO_DIR)/
+	@rm -rf $(ECO_DIR)/stage
+	@echo "patched RTL and bench in $(ECO_DIR)"
+
+# The bench on the patched copies, with the late change expected
+eco-bench: eco-rtl
+	sed 's|^rtl/|$(abspath $(ECO_DIR))/rtl/|; s|^tb/|$(abspath $(ECO_DIR))/tb/|' tb/syncache_tb.f > $(ECO_DIR)/syncache_tb.f
+	tb/run.sh --files $(abspath $(ECO_DIR))/syncache_tb.f --plusarg +late_change $(ECO_DIR)/bench
 
 # ===========================================================================
 # Equivalence of the placed shard

@@ -206,7 +206,8 @@ descriptor's.
 Descriptor        Outcome
 ================  ===========================================================
 SYN, entry        Duplicate. The SYN is dropped and counted (``DUPLICATE``).
-matches
+matches           The late change renews the entry instead when ``seq``
+                  differs from its irs (section 4.7).
 SYN, no match,    The SYN takes the lowest-numbered free way. A SYN-ACK request
 free way          with retries 0 is sent. The entry is due at slot
                   now + RTO (``INSERT``).
@@ -297,6 +298,78 @@ link. The latency depends on the shard's column and lies between 11 and 14
 cycles. ``rx_ready`` is 0 while the design is not active (section 5.3) and when
 the shard that the next descriptor needs has no room.
 
+4.7 Late change
+---------------
+
+The late change is a variant of the shard, built from the frozen design by a
+patch. Ports, formats, registers and every other outcome stay as stated
+above. The frozen design drops every duplicate SYN. In the changed design a
+duplicate SYN is handled as follows.
+
+=====================  ======================================================
+Duplicate SYN          Outcome
+=====================  ======================================================
+``seq`` equal to the   Dropped and counted (``DUPLICATE``), as in the frozen
+stored irs             design.
+``seq`` different      Renewed and counted (``DUPLICATE``). The entry takes
+                       ``seq`` as its irs, and the SYN's TSval and options.
+                       Its retransmit count returns to 0, and it is due at
+                       slot now + RTO. It keeps its way and its age. A SYN-ACK
+                       request with retries 0 and the new iss is sent.
+=====================  ======================================================
+
+A renewed entry is retransmitted RETX_LIMIT times with the new irs and
+expires (RETX_LIMIT + 1) x RTO ticks after the renewal, unless it is
+promoted, evicted or renewed again first. The wheel slot at which it was due
+before still holds its bucket. When that slot is swept, the entry is not due
+and nothing is sent for it, so the renewal costs one sweep operation but no
+result. A renewal is not an insert, so the SYN-ACK requests with retries 0
+number INSERT plus the renewals, which no counter shows apart.
+
+The outcomes below follow from the shard pipeline (Asyut-SYNC specification,
+section 3). An operation reads its bucket when it issues and writes it three
+edges later. The next operation of the shard issues two edges after it and
+takes those writes from the forward register, the renewed record included.
+Requests keep their order, and the order between a tick and a request is
+free (section 4.5).
+
+====================================  ======================================================
+Case                                  Outcome
+====================================  ======================================================
+A renewal, then an ACK for the old    The ACK is compared with the new irs and misses
+ISN, back to back                     (``ACK_MISS``). An ACK for the new ISN right behind
+                                      the renewal promotes the entry with retries 0. In the
+                                      other order the ACK promotes the entry, and the SYN
+                                      is then inserted as a new entry (``INSERT``).
+A duplicate and the sweep of its      The order is free. If the entry is due and the sweep
+bucket                                comes first, the entry is retransmitted with the old
+                                      irs and then renewed, or it expires at its limit and
+                                      the SYN is inserted (``INSERT``). If the renewal
+                                      comes first, the sweep finds the entry not due. With
+                                      RTO 1 a renewal made before the shard takes the tick
+                                      is due at the slot being swept and is retransmitted
+                                      at once, with retries 1 and the new irs. Other due
+                                      ways of the bucket are retransmitted or expire in
+                                      either order.
+A renewal of an entry at its last     The count returns to 0, so the entry is retransmitted
+retransmit                            RETX_LIMIT times again before it expires. A duplicate
+                                      that meets the expiry itself is the case above.
+Two duplicates with different         The second is compared with the first's ``seq``. It
+``seq``, back to back                 renews the entry again when its ``seq`` differs, even
+                                      if it equals the irs stored before the first, and is
+                                      dropped when it is the same. Both are counted, and
+                                      their SYN-ACK requests leave in arrival order.
+A duplicate while a tick is held      The held tick has not yet advanced now, and the
+                                      duplicate issues ahead of it. A renewal is then due
+                                      at now + RTO of the last tick taken. With RTO 1 this
+                                      is the held tick's slot, and the held tick's sweep
+                                      retransmits the entry with retries 1.
+====================================  ======================================================
+
+The ports show a tick only by its nominal time, so the first retransmit
+after a renewal near a tick comes RTO - 1 or RTO ticks after the nominal
+tick nearest the renewal.
+
 5 Registers
 ===========
 
@@ -326,7 +399,7 @@ Offset   Name             Access  Reset         Fields
 0x100    CNT_SYN          RO      0             SYN descriptors accepted
 0x104    CNT_ACK          RO      0             ACK descriptors accepted
 0x108    CNT_INSERT       RO      0             entries inserted
-0x10C    CNT_DUPLICATE    RO      0             duplicate SYNs dropped
+0x10C    CNT_DUPLICATE    RO      0             duplicate SYNs, dropped or renewed
 0x110    CNT_EVICT        RO      0             entries evicted
 0x114    CNT_PROMOTE      RO      0             ACKs promoted
 0x118    CNT_ACK_MISS     RO      0             ACKs that promoted nothing

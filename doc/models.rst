@@ -430,4 +430,6 @@ numbers from F so that it need not wait for the SYN-ACK.
        lives, no ACK, then the SYN with seq y again after the expiry.
      - DUPLICATE is counted and no SYN-ACK carries irs y while the entry lives.
        Retransmits carry irs x. After the expiry the SYN with seq y is
-       inserted.
+       inserted. With ``+late_change`` the first SYN with seq y
+       renews the entry, its SYN-ACK and the retransmits carry irs y, and the
+       second is dropped.

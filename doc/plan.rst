@@ -920,6 +920,20 @@ dr5                  a bucket filled over more than 64 ticks evicts its oldest e
                      find them
 ===================  ==============================================================
 
+The late change's bench is a patch (section 12). With it applied and
+``+late_change`` given, the reference model and every run expect the late change
+(section 12, and section 4.7 of the Asyut-SYNC interface). ``dr3`` then
+expects the flood entry to be retransmitted once, at tick 10, and not yet
+expired, ``dr5`` acknowledges the renewed ISN of entry 2, and ``models`` adds
+the late change cases at RTO 2 and RETX_LIMIT 1: a renewal that restarts its
+timer, with an insert on the same wheel slot right behind it, a repeat with
+the same ``seq``, a renewed oldest way that a newcomer still evicts, a renewal
+after the last retransmit, renewals back to back with ACKs of the old and the
+new ISN and with each other, a renewal at every offset from -6 to 13 cycles of
+the tick that sweeps another due way of its bucket, and a renewal while a tick
+is held behind a stalled sweep. The frozen RTL fails these runs with the
+switch.
+
 11.2 Other checks
 -----------------
 
@@ -949,16 +963,22 @@ closes. A duplicate SYN whose ``seq`` differs from the stored irs overwrites
 the record's high word (irs, tsval and options), sets the retransmit count to
 0, schedules the entry at ``now`` + RTO and sends a SYN-ACK request with
 retries 0 and the new ISN. The entry keeps its way and age, and it is still
-counted as a duplicate. A duplicate with the same ``seq`` is dropped as before.
-The bit of the old slot stays in the wheel, and its sweep operation finds no
-due way. The match is already known in S2, and the record write path already
-carries the descriptor's fields, so the change adds a 32-bit compare and some
-write-enable and result logic.
+counted as a duplicate. A duplicate with the same ``seq`` is dropped as
+before. The bit of the old slot stays in the wheel, and its sweep operation
+finds no due way. The match is already known in S2, the record write path
+already carries the descriptor's fields, and each way already compares its
+stored irs with the request's for the ACK check. The change therefore adds
+only a renewed tag word, write enables for the high record word and the result
+logic.
 
-The outline and pins stay. Clusters of spare cells (gates and scan
-flip-flops, about 300 cells) are placed beside the decide logic in the south
-band and in each way's pin channel beside the record write path. The frozen
-design's RTL and scripts stay as they are, the RTL change is a patch applied
-to a copy, and the ECO runs as a script on the routed database. The ECO'd
-shard must meet the same targets in all eight placed contexts, and flat timing
-is run again.
+The outline and pins stay. Clusters of spare cells (gates and scan flip-flops,
+about 300 cells) are placed beside the decide logic in the south band and in
+each way's pin channel beside the record write path. The frozen design's RTL
+and scripts stay as they are. The RTL change is ``eco/late_change.patch`` and
+the bench change ``eco/late_change_bench.patch``, which ``make eco-rtl``
+applies to copies of ``rtl/`` and ``tb/`` in ``build/eco``.
+``designs/syncache_shard_eco.json`` and ``design_eco.json`` describe the
+changed design and its bench runs, and ``make eco-bench`` runs the patched
+testbench on the patched RTL. The ECO runs as a script on the routed database. The ECO'd shard
+must meet the same targets in all eight placed contexts, and flat timing is
+run again.

@@ -8,8 +8,20 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 TESTS="workload latency backpressure core_reset apb_reset reset_access dr1 dr2 dr3 dr4 dr5 models"
 FILES=tb/syncache_tb.f
+PLUSARGS=""
 
-# SIM names the four-state simulator's command, which takes a file list
+# Options: --files LIST builds from another file list, --plusarg ARG is
+# given to every run
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --files)   FILES=$2; shift 2 ;;
+        --plusarg) PLUSARGS="$PLUSARGS $2"; shift 2 ;;
+        *)         break ;;
+    esac
+done
+
+# SIM names the four-state simulator's command, which takes a file list,
+# and JOBS the number of build threads
 MODE=verilator
 if [ -n "${SIM:-}" ]; then
     MODE=four-state
@@ -22,7 +34,7 @@ cd "$ROOT"
 
 # Build
 if [ "$MODE" = "verilator" ]; then
-    verilator --binary --timing -Wno-fatal -j 2 --timescale 1ns/1ps \
+    verilator --binary --timing -Wno-fatal -j "${JOBS:-2}" --timescale 1ns/1ps \
         -f "$FILES" --top-module syncache_tb -Mdir "$BUILD_DIR/obj" \
         > "$BUILD_DIR/logs/build.log" 2>&1 || {
         echo "build failed, see $BUILD_DIR/logs/build.log"
@@ -36,9 +48,9 @@ for test in $TESTS; do
     log="$BUILD_DIR/logs/$MODE-$test.log"
     start=$(date +%s.%N)
     if [ "$MODE" = "verilator" ]; then
-        "$BUILD_DIR/obj/Vsyncache_tb" +test="$test" +period_ns=1.0 > "$log" 2>&1
+        "$BUILD_DIR/obj/Vsyncache_tb" +test="$test" $PLUSARGS +period_ns=1.0 > "$log" 2>&1
     else
-        $SIM -f "$FILES" --top syncache_tb +test="$test" +period_ns=1.0 > "$log" 2>&1
+        $SIM -f "$FILES" --top syncache_tb +test="$test" $PLUSARGS +period_ns=1.0 > "$log" 2>&1
     fi
     end=$(date +%s.%N)
     seconds=$(echo "$end - $start" | bc)
