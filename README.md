@@ -83,8 +83,10 @@ Open:
   registers.
 - The top's slew repair keeps 20% of the limit in hand on global routes,
   which leaves 28,564 repair buffers beside 35,181 logic cells.
-- The late change (specification, section 12) is still to come, as an ECO
-  on the closed shard that uses its spare cells.
+- The late change (specification, section 12) is specified and prepared as
+  patches in `eco/` (`make eco-rtl`, `make eco-bench`); its review, its
+  synthesis against the spare cells, the ECO on the closed shard and its
+  sign-off are still to come.
 
 ## Hand-off
 
@@ -135,6 +137,9 @@ Other targets:
     make signoff                      # both levels to GDS, sign-off, own checks
     make checks                       # own checks on the final databases
     make check-cases                  # own checks against broken inputs
+    make cells                        # placed cells of each level by kind
+    make eco-bench                    # late change: patched bench on the
+                                      # patched RTL, in build/eco
     python3 scripts/bump_sources.py build/syncache/floorplan.def
                                       # the top's bump feed points, again
                                       # after the die or its M9 straps change
