@@ -22,7 +22,7 @@ CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
         equiv early signoff checks cells check-cases ci ci-signoff ci-flow ci-equiv ci-early \
-        ci-floorplan eco-rtl eco-bench clean FORCE
+        ci-floorplan eco-rtl eco-bench eco-synth eco-patch eco eco-equiv clean FORCE
 
 # ===========================================================================
 # Content stamps
@@ -40,7 +40,7 @@ endef
 json_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 # Environment of every tool run of one level
-level_env = DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SHARD_DIR=$(SHARD_DIR)
 
 # Runs a command into a log, and shows the log's end if it fails
 logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
@@ -49,7 +49,9 @@ logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1;
 # Levels
 # ===========================================================================
 
-SHARD_VIEWS      = $(BUILD_ROOT)/syncache_shard/views
+# The top takes the shard with the late change
+SHARD_DIR        = $(BUILD_ROOT)/syncache_shard_eco
+SHARD_VIEWS      = $(SHARD_DIR)/views
 SHARD_VIEW_FILES = $(SHARD_VIEWS)/syncache_shard.lef $(VIEW_CORNERS:%=$(SHARD_VIEWS)/syncache_shard_%.lib)
 
 syncache_shard_JSON       = designs/syncache_shard.json
@@ -58,6 +60,7 @@ syncache_shard_VIEWS      =
 syncache_JSON             = design.json
 syncache_BLACKBOXES       = syncache_shard
 syncache_VIEWS            = $(SHARD_VIEW_FILES)
+syncache_LAYOUTS          = $(SHARD_DIR)/syncache_shard.gds
 
 # level_rules(DESIGN): synthesis and layout stages of one level
 define level_rules
@@ -99,7 +102,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,floorplan,flow/spares.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route,flow/gds.py flow/picture.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route,flow/gds.py flow/picture.tcl $($(level)_LAYOUTS))))
 
 # The finishing run also writes the final DEF, netlist, parasitics, GDS and
 # picture.
@@ -120,17 +123,17 @@ finish:    $(BUILD_ROOT)/$(DESIGN)/finish.odb $(BUILD_ROOT)/$(DESIGN)/$(DESIGN).
 # Shard views for the top
 # ===========================================================================
 
-$(BUILD_ROOT)/syncache_shard/stamps/views: FORCE | $(BUILD_ROOT)/syncache_shard/finish.odb
-	$(call content_stamp,$(BUILD_ROOT)/syncache_shard/finish.odb flow/views.tcl $(syncache_shard_FLOW) $(syncache_shard_SDC) tools/tools.mk,$(PNR_VERSION) $(VIEW_CORNERS))
+$(SHARD_DIR)/stamps/views: FORCE | $(SHARD_DIR)/finish.odb
+	$(call content_stamp,$(SHARD_DIR)/finish.odb flow/views.tcl $(syncache_shard_FLOW) $(syncache_shard_SDC) tools/tools.mk,$(PNR_VERSION) $(VIEW_CORNERS))
 
 # Each corner is written by a run of its own, without the input driver of
 # the SDC, so that every view has its own corner's clock-to-output and no
 # driver delay in its arcs.
-$(SHARD_VIEWS)/done: $(BUILD_ROOT)/syncache_shard/stamps/views
-	@mkdir -p $(SHARD_VIEWS) $(BUILD_ROOT)/syncache_shard/logs
+$(SHARD_VIEWS)/done: $(SHARD_DIR)/stamps/views
+	@mkdir -p $(SHARD_VIEWS) $(SHARD_DIR)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views of syncache_shard, $$corner corner"; \
-	    $(call logged,$(BUILD_ROOT)/syncache_shard/logs/views_$$corner.log,$(call level_env,syncache_shard) CORNER=$$corner SDC_NO_DRIVER=1 $(PNR) flow/views.tcl); \
+	    $(call logged,$(SHARD_DIR)/logs/views_$$corner.log,$(ECO_ENV) CORNER=$$corner SDC_NO_DRIVER=1 $(PNR) flow/views.tcl); \
 	done
 	@touch $@
 
@@ -175,6 +178,60 @@ eco-bench: eco-rtl
 	sed 's|^rtl/|$(abspath $(ECO_DIR))/rtl/|; s|^tb/|$(abspath $(ECO_DIR))/tb/|' tb/syncache_tb.f > $(ECO_DIR)/syncache_tb.f
 	tb/run.sh --files $(abspath $(ECO_DIR))/syncache_tb.f --plusarg +late_change $(ECO_DIR)/bench
 
+# The shard with the late change is the routed shard patched in place: its
+# synthesized netlist is the reference for equivalence, and its layout is
+# the pre-change finish database with the patch gates from spares.
+ECO_BUILD     = $(BUILD_ROOT)/syncache_shard_eco
+ECO_SOURCES   = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(syncache_shard_SOURCES))
+ECO_ENV       = DESIGN=syncache_shard BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+$(ECO_DIR)/rtl.done: FORCE
+	@$(MAKE) --no-print-directory eco-rtl > /dev/null
+	$(call content_stamp,$(ECO_SOURCES),patched)
+
+$(ECO_BUILD)/stamps/synth: $(ECO_DIR)/rtl.done
+	$(call content_stamp,$(ECO_SOURCES) $(syncache_shard_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_BUILD)/synth/syncache_shard.v: $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_BUILD)/synth
+	@echo "synthesis of syncache_shard with the late change"
+	@$(call logged,$(ECO_BUILD)/synth/synth.log,$(ECO_ENV) SYNTH_SDC=$(syncache_shard_SDC) SYNTH_BLACKBOXES='' $(call synth_command,$(ECO_BUILD)) $(ECO_SOURCES))
+
+$(ECO_BUILD)/stamps/patch: FORCE | $(BUILD_ROOT)/syncache_shard/finish.odb
+	$(call content_stamp,$(BUILD_ROOT)/syncache_shard/finish.v scripts/eco_delta,seed 1)
+
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/stamps/patch
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "late-change patch of the routed syncache_shard"
+	@$(call logged,$(ECO_BUILD)/logs/patch.log,scripts/eco_delta $(BUILD_ROOT)/syncache_shard/finish.v $@ --platform $(PLATFORM_DIR) --seed 1)
+	@grep -h "^eco_delta" $(ECO_BUILD)/logs/patch.log
+
+$(ECO_BUILD)/stamps/route: FORCE | $(ECO_BUILD)/patch.tcl
+	$(call content_stamp,$(BUILD_ROOT)/syncache_shard/finish.odb $(ECO_BUILD)/patch.tcl flow/eco.tcl $(syncache_shard_FLOW) $(syncache_shard_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(ECO_BUILD)/route.odb: $(ECO_BUILD)/stamps/route
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "late change on the routed syncache_shard"
+	@$(call logged,$(ECO_BUILD)/logs/eco.log,$(ECO_ENV) ECO_START=$(BUILD_ROOT)/syncache_shard/finish.odb ECO_PATCH=$(ECO_BUILD)/patch.tcl $(PNR) flow/eco.tcl)
+	@grep -h "^ECO" $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/stamps/finish: FORCE | $(ECO_BUILD)/route.odb
+	$(call content_stamp,$(ECO_BUILD)/route.odb flow/finish.tcl flow/gds.py flow/picture.tcl $(syncache_shard_FLOW) $(syncache_shard_SDC) tools/tools.mk,$(PNR_VERSION))
+
+$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/stamps/finish
+	@echo "finish of syncache_shard with the late change"
+	@$(call logged,$(ECO_BUILD)/logs/finish.log,$(ECO_ENV) $(PNR) flow/finish.tcl)
+
+$(ECO_BUILD)/finish.def $(ECO_BUILD)/syncache_shard.gds $(ECO_BUILD)/finish.v: $(ECO_BUILD)/finish.odb ;
+
+eco-synth: $(ECO_BUILD)/synth/syncache_shard.v
+eco-patch: $(ECO_BUILD)/patch.tcl
+eco: $(ECO_BUILD)/finish.odb $(ECO_BUILD)/synth/syncache_shard.v
+
+# The patched layout against the patched RTL
+eco-equiv: $(ECO_BUILD)/finish.odb $(ECO_DIR)/rtl.done
+	$(ECO_ENV) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV) syncache_shard $(ECO_BUILD)/finish.odb $(ECO_BUILD)/equiv $(ECO_SOURCES)
+
 # ===========================================================================
 # Equivalence of the placed shard
 # ===========================================================================
@@ -198,14 +255,16 @@ early: $(BUILD_ROOT)/syncache_shard/place.odb $(BUILD_ROOT)/syncache/synth/synca
 	$(SIGNOFF_RUN) signoff/syncache_shard.toml --early $(BUILD_ROOT)/syncache_shard/place.def --out $(BUILD_ROOT)/signoff/syncache_shard.early
 	$(SIGNOFF_RUN) signoff/syncache.toml --early $(BUILD_ROOT)/syncache/synth/syncache.v --out $(BUILD_ROOT)/signoff/syncache.early
 
-# Both levels are judged even when the first fails, and the own checks run
-# after them, so that every miss of a run is seen. The top takes the shards'
-# power from the shard's run just made, so it is judged only if that run was
-# whole and read the shard files that the top reads.
-signoff: $(BUILD_ROOT)/syncache_shard/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
+# Every level is judged even when one fails, and the own checks run after
+# them, so that every miss of a run is seen. The shard is judged before and
+# after the late change. The top takes the shards' power from the changed
+# shard's run just made, so it is judged only if that run was whole and read
+# the shard files that the top reads.
+signoff: $(BUILD_ROOT)/syncache_shard/finish.odb $(SHARD_DIR)/finish.odb $(ECO_BUILD)/synth/syncache_shard.v views $(BUILD_ROOT)/syncache/finish.odb
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard || status=1; \
-	if scripts/shard_run_current --build-root $(BUILD_ROOT); then \
+	$(SIGNOFF_RUN) signoff/syncache_shard_eco.toml --out $(BUILD_ROOT)/signoff/syncache_shard_eco || status=1; \
+	if scripts/shard_run_current --build-root $(BUILD_ROOT) --shard-dir $(SHARD_DIR); then \
 	    $(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache || status=1; \
 	else \
 	    status=1; \
@@ -221,11 +280,11 @@ signoff: $(BUILD_ROOT)/syncache_shard/finish.odb views $(BUILD_ROOT)/syncache/fi
 # four-state simulation, floorplan and scan targets, threshold mix and
 # keep-out, and flat timing of the top with its eight shards
 CHECKS_DIR = $(BUILD_ROOT)/checks
-CHECK_ENV  = BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR='$(PNR)' SIM='$(SIM)'
+CHECK_ENV  = BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR='$(PNR)' SIM='$(SIM)' SHARD_DIR=$(SHARD_DIR)
 CHECK_RUNS = scan_shift_syncache_shard scan_shift_syncache reset_x floorplan_syncache_shard floorplan_syncache \
              targets_syncache_shard targets_syncache flat_timing
 
-checks: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
+checks: $(SHARD_DIR)/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	@mkdir -p $(CHECKS_DIR)
 	@failed=""; \
 	for check in $(CHECK_RUNS); do \
@@ -253,8 +312,8 @@ check-flat_timing:
 
 # Each own check against inputs broken on purpose, which it must fail
 # Placed cells of each level by kind, against the planned size
-cells: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
-	scripts/cell_table --build-root $(BUILD_ROOT)
+cells: $(SHARD_DIR)/finish.odb $(BUILD_ROOT)/syncache/finish.odb
+	scripts/cell_table --build-root $(BUILD_ROOT) --shard-dir $(SHARD_DIR)
 
 check-cases: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	@for script in tests/cases/*/run.sh; do \

@@ -124,7 +124,7 @@ foreach macro $sram_macros {
 }
 foreach hard_block $hard_blocks {
     lappend lef_files $views_dir/$hard_block.lef
-    lappend layout_files [file dirname $build_dir]/$hard_block/$hard_block.gds
+    lappend layout_files [file dirname $views_dir]/$hard_block.gds
 }
 # Cells that have no layout anywhere, the SRAMs of this level and of the
 # hard blocks below it, stay empty; any other cell without a layout fails

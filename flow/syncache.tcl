@@ -10,7 +10,12 @@ set sram_macros {}
 set hard_blocks {syncache_shard}
 # The shards' SRAMs have no drawn layout and stay empty cells in the GDS
 set layout_black_boxes {fakeram_256x128 fakeram7_64x256}
-set views_dir   [file dirname $build_dir]/syncache_shard/views
+# A build with the late change takes its shard from the folder in SHARD_DIR.
+if {[info exists ::env(SHARD_DIR)]} {
+    set views_dir $::env(SHARD_DIR)/views
+} else {
+    set views_dir [file dirname $build_dir]/syncache_shard/views
+}
 set use_slvt    0
 
 # ===========================================================================

@@ -3,7 +3,9 @@
 # ===========================================================================
 
 include = ["signoff/syncache.limits.toml", "signoff/syncache.bumps.toml"]
-design  = "design.json"
+
+# The top is judged with the late change in every shard
+design  = "design_eco.json"
 
 [files]
 synth = "build/syncache/synth/syncache.v"
@@ -30,16 +32,17 @@ model = ["sim/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.v"]
 
-# Hardened shard, eight instances
+# Hardened shard with the late change, eight instances
 [[macro]]
-name = "syncache_shard"
-lef  = "build/syncache_shard/views/syncache_shard.lef"
-gds  = "build/syncache_shard/syncache_shard.gds"
+name   = "syncache_shard"
+lef    = "build/syncache_shard_eco/views/syncache_shard.lef"
+gds    = "build/syncache_shard_eco/syncache_shard.gds"
+report = "build/signoff/syncache_shard_eco/report.json"
 
 [macro.lib]
-slow    = "build/syncache_shard/views/syncache_shard_slow.lib"
-typical = "build/syncache_shard/views/syncache_shard_typical.lib"
-fast    = "build/syncache_shard/views/syncache_shard_fast.lib"
+slow    = "build/syncache_shard_eco/views/syncache_shard_slow.lib"
+typical = "build/syncache_shard_eco/views/syncache_shard_typical.lib"
+fast    = "build/syncache_shard_eco/views/syncache_shard_fast.lib"
 
 # Scan ports share the west edge and the budget of the parser link
 [[timing.port]]
