@@ -17,7 +17,9 @@ relaxed. Cases DR1 to DR7 come from the first reading. Cases R2-1 to R2-3 come
 from a second reading of the fixed plan, which looked at the resets and mode
 changes. Case L1 was found by the first placement of the top and changed the
 top's microarchitecture. Cases R3-1 to R3-8 come from a third reading, of the
-specification and RTL after that change. Sections named below are those of the Asyut-SYNC specification.
+specification and RTL after that change. Cases L2-1 to L2-11 come from a
+reading of the late change (section 12), with its RTL and bench patches.
+Sections named below are those of the Asyut-SYNC specification.
 
 2 Findings
 ==========
@@ -235,6 +237,144 @@ bench run (``+test`` name) or flow run that covers it.
      - low
      - The keep-out is derived from the die's corner (section 5).
      - floorplan check of both levels
+   * - L2-1
+     - A duplicate queued while its shard holds a tick behind a stalled
+       sweep. The interface row said that it issues ahead of the held tick,
+       and section 3.2 said that sweep work comes before requests while a
+       tick is held, which would put the renewal behind the held tick and
+       its retransmit a tick later. The issue logic gives requests the slots
+       before the sweep at all times, apart from every fourth slot, and
+       holds the tick until the sweep register is empty and no sweep
+       operation is in flight. The interface row was right.
+     - medium
+     - Section 3.2 states the issue order as built. The interface row gives
+       both cases: a duplicate that waits while the sweep still has work
+       goes ahead of the held tick, and with RTO 1 the held tick's own sweep
+       retransmits it, while one that arrives after the sweep has ended goes
+       behind it.
+     - ``models``: a renewal behind a held tick at RTO 1 and at RTO 2, whose
+       first retransmit must come at tick k + 1 + RTO
+   * - L2-2
+     - A renewal's SYN-ACK request and the next retransmit take retries,
+       options, TSval, the key and the peer ISN of the result ISN through
+       selects that the RTL patch does not touch. The bench compared them
+       only with the reference model, which renews the same way, and it
+       renewed with options drawn at random, so an old sack or ts bit
+       could pass by chance.
+     - medium
+     - None in the RTL, whose selects take every field from the request
+       for any SYN. The bench renews with every kept field changed and
+       compares each field of the renewal's SYN-ACK request (retries 0) and
+       of the next retransmit (retries 1) with the renewing SYN itself,
+       together with the tick at which each is seen.
+     - ``models``: renewals with ``seq`` + 1 and ``seq`` - 1, in the tick of
+       the insert, after the last retransmit and behind held ticks
+   * - L2-3
+     - The renewal reuses the ways' compare of the stored irs, which the
+       ACK check makes against ``seq`` - 1. Had a SYN been held with the
+       same adjustment, a duplicate with ``seq`` + 1 would have been
+       dropped and one with the stored ``seq`` renewed.
+     - medium
+     - None in the RTL. The request register holds a SYN's ``seq`` and an
+       ACK's ``seq`` - 1 as the peer ISN, and the stored irs is the SYN's
+       ``seq``, so a SYN is compared with its own ``seq`` (section 12 and
+       section 4.7 of the interface).
+     - ``models``: a duplicate with the stored ``seq`` and every other
+       field new is dropped and the next retransmit keeps the old fields,
+       and duplicates with ``seq`` + 1 and ``seq`` - 1 renew
+   * - L2-4
+     - A renewal in the same tick as its entry's insert or last retransmit.
+       The interface said that the old slot's sweep finds no due way, but
+       the old and new slots are then the same slot, and its sweep
+       retransmits the renewed entry. Slot numbers wrap at 64, but the two
+       slots cannot meet otherwise, because an entry is swept within 63
+       ticks of its last write.
+     - low
+     - The interface and section 12 state the exception. The outcome
+       itself is the one that the new timer requires.
+     - ``models``: a renewal in the tick of its insert, retransmitted at
+       tick 3, and one after its last retransmit, retransmitted at tick 5
+   * - L2-5
+     - The RTL patch adds the register ``back_renew``. Nothing said which
+       cell takes it, or that one shard scan chain grows by one flip-flop,
+       which the scan shift check and the chain lengths of section 8 depend
+       on.
+     - low
+     - Section 12 states that it takes one of the spare scan flip-flops and
+       that its chain grows by one.
+     - shard ECO stage and the scan shift check
+   * - L2-6
+     - ``syn_match``, the OR of the way matches at the end of the full-key
+       compare in S2, selects all 128 bits of the tag word between the
+       renewed and the inserted word. This adds one mux level and a fanout
+       of 128 after the compare, a possible setup risk in S2.
+     - medium
+     - The patch takes each way's first match net through a buffer of its
+       own, so that the compare path gains one load, and reaches the tag
+       bits through one select buffer for each half way. Every net that it
+       taps is buffered beside its driver. The ECO's repair rounds size
+       only patch cells. The changed shard meets setup by 19.6 ps at the
+       slow corner (run r11), against 65.7 ps before the change.
+     - shard ECO timing at the slow corner
+   * - L2-7
+     - An entry retransmitted twice, then renewed and promoted with the new
+       ISN. Section 12, section 2.4 and the interface did not say whether
+       ``retries`` in the promotion and in later SYN-ACK requests counts
+       from the insert or from the renewal, nor what bounds the retransmits
+       of an entry that is renewed again and again.
+     - low
+     - The count returns to 0 at a renewal, so ``retries`` counts the
+       retransmits since the last renewal. An entry can then be
+       retransmitted more than RETX_LIMIT times in all, but at most once in
+       RTO ticks, which keeps the sweep bound of section 2.4.
+     - ``models``: an ACK of the new ISN right behind a renewal promotes
+       with retries 0, and a renewal after the last retransmit is
+       retransmitted again with retries 1
+   * - L2-8
+     - A duplicate that issues while a tick is held, or after ticks were
+       dropped as overruns. The documents did not say from which ``now``
+       the renewal's due slot is taken, so its first retransmit could be
+       expected a tick later than the design sends it.
+     - low
+     - The renewal is due at now + RTO with the ``now`` of the last tick
+       taken. A held tick has not advanced it, and a dropped tick never
+       does, so each dropped tick moves the retransmits one tick later, as
+       for every entry (sections 2.4 and 12, and the interface).
+     - ``models``: renewals behind held ticks. A renewal across an overrun
+       is not tested apart. Its timer is that of every entry, which the
+       tick storm (C4) checks.
+   * - L2-9
+     - A full bucket whose oldest entry is renewed, then a SYN of a new
+       tuple. The documents did not say whether a renewal makes the entry
+       the youngest, as an insert would, so the eviction could be expected
+       to take the second oldest way.
+     - low
+     - A renewal keeps the entry's key, way and age, frees nothing and
+       counts neither EVICT nor INSERT, so the renewed oldest entry is
+       still evicted first (sections 2.4 and 12, and the interface).
+     - ``models``: a renewed oldest way that a newcomer evicts
+   * - L2-10
+     - Software cannot tell renewals from dropped duplicates, because
+       DUPLICATE counts both and no counter counts renewals.
+     - low
+     - None. ``evt_duplicate`` and the SYN-ACK requests show them, since
+       the requests with retries 0 number INSERT plus the renewals. A
+       counter would need a new event pin, and the shard keeps its pins in
+       the ECO.
+     - ``models``: the result burst repeated as renewals, 32 SYN-ACK
+       requests with DUPLICATE up by 32 and INSERT unchanged
+   * - L2-11
+     - A duplicate that meets its own entry's expiry, which the interface
+       allows in three orders (renewed before the tick operation and
+       retransmitted at once, renewed behind it, or inserted after the
+       expiry), had no bench test, and neither had renewals in the cases
+       that the protocol models found (the result burst of C5, and the
+       tick offsets of C1 and C3 at RTO 1).
+     - medium
+     - Tests added.
+     - ``models``: duplicates from -6 to 17 cycles of their entry's expiry
+       at RTO 1, with DUPLICATE, INSERT and EXPIRE held to the order taken
+       and both ends of the range reached, and the renewal burst
 
 3 Checks without a fault
 ========================

@@ -304,7 +304,8 @@ the shard that the next descriptor needs has no room.
 The late change is a variant of the shard, built from the frozen design by a
 patch. Ports, formats, registers and every other outcome stay as stated
 above. The frozen design drops every duplicate SYN. In the changed design a
-duplicate SYN is handled as follows.
+duplicate SYN is handled as follows. The stored irs is compared with the
+SYN's own ``seq``, so ``seq`` + 1 and ``seq`` - 1 both count as different.
 
 =====================  ======================================================
 Duplicate SYN          Outcome
@@ -314,24 +315,43 @@ stored irs             design.
 ``seq`` different      Renewed and counted (``DUPLICATE``). The entry takes
                        ``seq`` as its irs, and the SYN's TSval and options.
                        Its retransmit count returns to 0, and it is due at
-                       slot now + RTO. It keeps its way and its age. A SYN-ACK
-                       request with retries 0 and the new iss is sent.
+                       slot now + RTO. It keeps its way, key and age. A
+                       SYN-ACK request with retries 0 and the new iss is sent.
 =====================  ======================================================
 
 A renewed entry is retransmitted RETX_LIMIT times with the new irs and
 expires (RETX_LIMIT + 1) x RTO ticks after the renewal, unless it is
-promoted, evicted or renewed again first. The wheel slot at which it was due
-before still holds its bucket. When that slot is swept, the entry is not due
-and nothing is sent for it, so the renewal costs one sweep operation but no
-result. A renewal is not an insert, so the SYN-ACK requests with retries 0
-number INSERT plus the renewals, which no counter shows apart.
+promoted, evicted or renewed again first. Its retransmit count, and so
+``retries`` in its later SYN-ACK requests and in its promotion, counts only
+the retransmits since the last renewal.
+
+The renewal is due at now + RTO, with the ``now`` of the last tick that its
+shard has taken (section 4.4). A held tick has not yet advanced ``now``, and a
+tick dropped as an overrun never advances it, so each dropped tick moves the
+entry's later retransmits one tick period later, as it does for every entry.
+
+The wheel slot at which the entry was due before still holds its bucket.
+When that slot is swept, the entry is not due there and nothing is sent for
+it, so the renewal costs one sweep operation but no result. The exception is
+a renewal in the same tick as the entry's insert, last retransmit or last
+renewal. The old and the new slot are then the same, and that slot's sweep
+retransmits the renewed entry with retries 1 and the new irs, as its new
+timer requires.
+
+A renewal is not an eviction. An eviction frees the oldest way of a full
+bucket for a SYN of another tuple and counts ``EVICT`` and ``INSERT``. A
+renewal frees no way and keeps the entry's key, way and age, so a renewed
+entry that is the oldest of a full bucket is still the next to be evicted.
+A renewal is not an insert either, so the SYN-ACK requests with retries 0
+number ``INSERT`` plus the renewals. No counter tells renewals from dropped
+duplicates, since ``DUPLICATE`` counts both.
 
 The outcomes below follow from the shard pipeline (Asyut-SYNC specification,
 section 3). An operation reads its bucket when it issues and writes it three
 edges later. The next operation of the shard issues two edges after it and
 takes those writes from the forward register, the renewed record included.
-Requests keep their order, and the order between a tick and a request is
-free (section 4.5).
+Requests keep their order. The order between a tick and a request is free
+(section 4.5), except behind a held tick, as the last row states.
 
 ====================================  ======================================================
 Case                                  Outcome
@@ -344,13 +364,15 @@ ISN, back to back                     (``ACK_MISS``). An ACK for the new ISN rig
 A duplicate and the sweep of its      The order is free. If the entry is due and the sweep
 bucket                                comes first, the entry is retransmitted with the old
                                       irs and then renewed, or it expires at its limit and
-                                      the SYN is inserted (``INSERT``). If the renewal
-                                      comes first, the sweep finds the entry not due. With
-                                      RTO 1 a renewal made before the shard takes the tick
-                                      is due at the slot being swept and is retransmitted
-                                      at once, with retries 1 and the new irs. Other due
-                                      ways of the bucket are retransmitted or expire in
-                                      either order.
+                                      the SYN is inserted (``EXPIRE`` and ``INSERT``, no
+                                      ``DUPLICATE``). If the renewal comes first, the entry
+                                      is due at now + RTO. A renewal made after the shard
+                                      took the tick is then not due at the slot being
+                                      swept. With RTO 1 a renewal made before the shard
+                                      takes the tick is due at that slot and is
+                                      retransmitted at once, with retries 1 and the new
+                                      irs. Other due ways of the bucket are retransmitted
+                                      or expire in either order.
 A renewal of an entry at its last     The count returns to 0, so the entry is retransmitted
 retransmit                            RETX_LIMIT times again before it expires. A duplicate
                                       that meets the expiry itself is the case above.
@@ -359,11 +381,20 @@ Two duplicates with different         The second is compared with the first's ``
                                       if it equals the irs stored before the first, and is
                                       dropped when it is the same. Both are counted, and
                                       their SYN-ACK requests leave in arrival order.
-A duplicate while a tick is held      The held tick has not yet advanced now, and the
-                                      duplicate issues ahead of it. A renewal is then due
-                                      at now + RTO of the last tick taken. With RTO 1 this
-                                      is the held tick's slot, and the held tick's sweep
-                                      retransmits the entry with retries 1.
+A duplicate while a tick is held      The held tick issues once its shard's sweep register
+                                      is empty and no sweep operation is in flight, and
+                                      then goes ahead of requests. Until then requests go
+                                      ahead of the sweep, within the bound of section 4.4.
+                                      A duplicate that waits at issue while the sweep
+                                      still has work therefore issues ahead of the held
+                                      tick, and its renewal is due at now + RTO of the last
+                                      tick taken. With RTO 1 this is the held tick's slot,
+                                      and the held tick's own sweep retransmits the entry
+                                      with retries 1. With a larger RTO the first
+                                      retransmit comes RTO - 1 ticks after the held tick.
+                                      A duplicate that reaches issue after the sweep has
+                                      ended issues behind the held tick, as behind any
+                                      tick taken.
 ====================================  ======================================================
 
 The ports show a tick only by its nominal time, so the first retransmit

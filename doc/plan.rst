@@ -250,6 +250,19 @@ link then holds the parser link well below one descriptor per cycle. The rate
 of one descriptor per cycle is therefore measured with complete handshakes
 (a SYN followed by its ACK) and both egress links ready (section 11.1).
 
+A renewal of the late change (section 12) schedules its entry and sends a
+SYN-ACK request as an insert does. Every SYN is either inserted or a
+duplicate, so inserts and renewals together stay within 0.125 per cycle, and
+the sweep and link loads above hold. The bit that an earlier write left in a
+renewed entry's old slot still takes its sweep operation, which is counted
+against that write. A renewal returns the retransmit count to 0, so an entry
+that is renewed again and again can be retransmitted more than RETX_LIMIT
+times in all, but never more than once in RTO ticks. Unlike an eviction, a
+renewal frees no way and keeps its entry's age, so renewals add nothing to
+the turnover of entries. Its timer counts the ticks that the shard takes,
+so a held or dropped tick moves a renewed entry's retransmits as it moves
+those of every other entry.
+
 3 Shard
 =======
 
@@ -312,9 +325,11 @@ rests on it is an estimate.
 Every SRAM is single-port, so a shard starts one operation on every second
 edge of ``clk`` (its even edges, counted from the end of reset) and writes on
 the edges between. An operation is a request, a tick operation or a sweep
-operation. Requests come before sweep work except while a tick is held
-(section 3.4). Issue waits only for work and for room in the result queue
-(section 3.5). There is no other stall and no other bypass.
+operation. Requests come before sweep work, except that every fourth slot
+goes to waiting sweep work, and a held tick goes ahead of requests once the
+sweep before it has ended (section 3.4). Issue waits only for work and for
+room in the result queue (section 3.5). There is no other stall and no other
+bypass.
 
 The pipeline of one operation issued at edge E is as follows.
 
@@ -924,15 +939,23 @@ The late change's bench is a patch (section 12). With it applied and
 ``+late_change`` given, the reference model and every run expect the late change
 (section 12, and section 4.7 of the Asyut-SYNC interface). ``dr3`` then
 expects the flood entry to be retransmitted once, at tick 10, and not yet
-expired, ``dr5`` acknowledges the renewed ISN of entry 2, and ``models`` adds
-the late change cases at RTO 2 and RETX_LIMIT 1: a renewal that restarts its
-timer, with an insert on the same wheel slot right behind it, a repeat with
-the same ``seq``, a renewed oldest way that a newcomer still evicts, a renewal
-after the last retransmit, renewals back to back with ACKs of the old and the
-new ISN and with each other, a renewal at every offset from -6 to 13 cycles of
-the tick that sweeps another due way of its bucket, and a renewal while a tick
-is held behind a stalled sweep. The frozen RTL fails these runs with the
-switch.
+expired, and ``dr5`` acknowledges the renewed ISN of entry 2. ``models``
+repeats the result burst as renewals, which make 32 SYN-ACK requests and no
+insert. At RTO 1 and RETX_LIMIT 2 it adds a renewal while a tick is held
+behind a stalled sweep, and a duplicate at every offset from -6 to 17 cycles
+of its own entry's expiry, where ``DUPLICATE``, ``INSERT`` and ``EXPIRE`` must
+agree on one of the orders that the interface allows. At RTO 2 and
+RETX_LIMIT 1 it adds a renewal with ``seq`` + 1 that restarts its timer, with
+an insert on the same wheel slot right behind it, a renewal with ``seq`` - 1,
+repeats with the stored ``seq`` and every other field new, renewals in the
+tick of the insert and after the last retransmit, where the old and the new
+due slot are one, a renewed oldest way that a newcomer still evicts, renewals
+back to back with ACKs of the old and the new ISN and with each other, a
+renewal at every offset from -6 to 13 cycles of the tick that sweeps another
+due way of its bucket, and a renewal while a tick is held. For the directed
+renewals and the held ticks, every field of each SYN-ACK request and of the
+next retransmit is compared with the SYN that it answers, and so is the tick
+at which it is seen. The frozen RTL fails these runs with the switch.
 
 11.2 Other checks
 -----------------
@@ -959,17 +982,46 @@ scan chains and routing layers given here.
 ==============
 
 The security review's change lands in the shard as an ECO after the design
-closes. A duplicate SYN whose ``seq`` differs from the stored irs overwrites
-the record's high word (irs, tsval and options), sets the retransmit count to
-0, schedules the entry at ``now`` + RTO and sends a SYN-ACK request with
-retries 0 and the new ISN. The entry keeps its way and age, and it is still
-counted as a duplicate. A duplicate with the same ``seq`` is dropped as
-before. The bit of the old slot stays in the wheel, and its sweep operation
-finds no due way. The match is already known in S2, the record write path
-already carries the descriptor's fields, and each way already compares its
-stored irs with the request's for the ACK check. The change therefore adds
-only a renewed tag word, write enables for the high record word and the result
-logic.
+closes. A duplicate SYN whose ``seq`` differs from the stored irs renews its
+entry. The renewal overwrites the record's high word (irs, tsval and
+options), sets the retransmit count to 0, schedules the entry at ``now`` +
+RTO and sends a SYN-ACK request with retries 0 and the new ISN. The entry
+keeps its way, key and age, and it is still counted as a duplicate. A
+duplicate with the same ``seq`` is dropped as before. The outcomes at the
+ports, and where a renewal meets a tick, a sweep or another request, are
+given in section 4.7 of the Asyut-SYNC interface.
+
+A renewal is not an eviction. It frees no way and counts neither EVICT nor
+INSERT, and because its age stays, a renewed entry that is the oldest of a
+full bucket is still the next to be evicted. After a renewal the retransmit
+count, and with it ``retries`` in the entry's later SYN-ACK requests and in
+its promotion, counts only the retransmits since the renewal. The due slot
+is taken from ``now`` like that of any other write. A renewal that issues
+while a tick is held is therefore due RTO ticks after the last tick taken,
+one tick earlier than if it had issued behind the held tick, and each tick
+dropped as an overrun moves its retransmits one tick later. No counter tells
+renewals from dropped duplicates.
+
+The match is already known in S2, the record write path already carries the
+descriptor's fields, and each way already compares its stored irs with the
+request's peer ISN for the ACK check. The request register holds a SYN's
+``seq`` as its peer ISN and an ACK's ``seq`` - 1, so for a SYN the same
+compare is made against its own ``seq``, and ``seq`` + 1 and ``seq`` - 1 both
+renew. The change therefore adds only a renewed tag word, write enables for
+the high record word, the result logic and one register, ``back_renew``. The
+bit that the entry's last write left in its old slot stays in the wheel. Its
+sweep operation finds the entry not due and sends nothing, unless the renewal
+came in the same tick as that write. The two slots are then one, and that
+sweep retransmits the renewed entry as its new timer requires.
+
+The renewed word is chosen by ``syn_match``, the OR of the way matches at the
+end of the full-key compare in S2. It selects all 128 bits of the tag word,
+which adds one mux level and a fanout of 128 behind the compare. The compare
+already drives the freed word of an ACK into the same register, and the path
+is checked at the slow corner in every placed context of the ECO'd shard.
+``back_renew`` takes one of the spare scan flip-flops, so one shard scan
+chain grows by one flip-flop, and the scan shift check is run again on the
+ECO'd shard.
 
 The outline and pins stay. Clusters of spare cells (gates and scan flip-flops,
 about 300 cells) are placed beside the decide logic in the south band and in
