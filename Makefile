@@ -22,7 +22,7 @@ CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
         equiv early signoff checks cells check-cases ci ci-signoff ci-flow ci-equiv ci-early \
-        ci-floorplan eco-rtl eco-bench eco-synth eco-patch eco eco-equiv clean FORCE
+        ci-floorplan eco-rtl eco-bench eco-synth eco-patch eco eco-equiv handoff clean FORCE
 
 # ===========================================================================
 # Content stamps
@@ -271,6 +271,16 @@ signoff: $(BUILD_ROOT)/syncache_shard/finish.odb $(SHARD_DIR)/finish.odb $(ECO_B
 	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# ===========================================================================
+# Hand-off
+# ===========================================================================
+
+# Views of both levels for chip integration, with a manifest that names the
+# sign-off run behind each file (runs/handoff_runs.toml)
+handoff: $(SHARD_DIR)/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
+	PNR='$(PNR)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    scripts/handoff --build-root $(BUILD_ROOT) --shard-dir $(notdir $(SHARD_DIR)) --out $(BUILD_ROOT)/handoff
 
 # ===========================================================================
 # Own checks
