@@ -339,9 +339,11 @@ all: signoff
 
 ci: ci-signoff ci-flow ci-equiv ci-early ci-floorplan
 
-ci-signoff:
+# The top and the changed shard read the patched RTL and bench in build/eco
+ci-signoff: $(ECO_DIR)/rtl.done
 	$(SIGNOFF_RUN) signoff/syncache.toml --only lock,design,bench,coverage$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache.ci
 	$(SIGNOFF_RUN) signoff/syncache_shard.toml --only lock,design,bench,coverage$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache_shard.ci
+	$(SIGNOFF_RUN) signoff/syncache_shard_eco.toml --only lock,design,bench,coverage$(CI_MUTANTS) --out $(BUILD_ROOT)/signoff/syncache_shard_eco.ci
 
 ci-flow:
 	$(MAKE) place DESIGN=syncache_shard

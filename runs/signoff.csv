@@ -32,3 +32,19 @@ syncache_shard,setup_slack_ns,0.065749
 syncache_shard,synth_cells,17740
 syncache_shard,timed_endpoints,32230
 syncache_shard,wire_length_um,305447
+syncache_shard_eco,bench_latency_cycles,14
+syncache_shard_eco,bench_rx_per_kcycle,1000
+syncache_shard_eco,bench_window_end_ns,7243
+syncache_shard_eco,bench_window_start_ns,3243
+syncache_shard_eco,cell_area_um2,4202.15
+syncache_shard_eco,core_area_um2,34105.1
+syncache_shard_eco,die_area_um2,34955.8
+syncache_shard_eco,excepted_endpoints,0
+syncache_shard_eco,exceptions,2
+syncache_shard_eco,hold_slack_ns,0.005391
+syncache_shard_eco,period_ns,1
+syncache_shard_eco,power_mw,71.7667
+syncache_shard_eco,setup_slack_ns,0.019565
+syncache_shard_eco,synth_cells,17529
+syncache_shard_eco,timed_endpoints,32234
+syncache_shard_eco,wire_length_um,315102
