@@ -96,6 +96,19 @@ puts [format "Routed: setup WNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps
     [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
 global_route -start_incremental
 repair_hold -hold_margin $routed_hold_margin -hold_missed_only
+
+# The links' port paths are repaired once more against budgets tightened by
+# link_repair_margin (setup and hold), then the true budgets are read again.
+if {[info exists link_repair_margin]} {
+    set ::env(LINK_REPAIR_PS) $link_repair_margin
+    read_constraints
+    set_propagated_clock [all_clocks]
+    repair_timing -setup -setup_margin 0
+    repair_hold -hold_margin 0 -hold_missed_only
+    unset ::env(LINK_REPAIR_PS)
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
 # Hold buffers on a net that also feeds a setup-critical end can take that
 # end's slack; where a level sets a routed setup margin, setup is repaired
 # on the same extracted wires and hold checked once more.

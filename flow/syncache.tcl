@@ -152,6 +152,7 @@ set electrical_free_cases {scan_mode 0}
 set route_hold_margin       15
 set routed_hold_margin      20
 set routed_setup_margin     10
+set link_repair_margin      {50 40}
 
 # ===========================================================================
 # Finishing
