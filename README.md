@@ -13,94 +13,105 @@ shard partitions, each with ten SRAMs.
 The routed top (1,151.8 x 390.2 um) with its eight shards in two rows, the
 spine of merge buffers and stations between them, and the 50 x 50 um
 keep-out at the southeast corner. The picture is written by the finishing
-stage (`flow/picture.tcl`) and copied from the layout of run r10.
+stage (`flow/picture.tcl`) and copied from the layout of run r11, with the changed shards.
 
 ## Status
 
-**Signed off.** Both levels give **SIGNOFF PASS** on whole recorded runs,
-in both modes at both corners, at commit 8221db2 (run r10): the shard with
-28 checks passed, the top with 29. `signoff/pending` is empty. The own
-checks of `make checks` pass on the same databases, flat timing of the top
-with its eight shards included. The shard holds 300 spare cells for the
-late change.
+**Late change in, release 1.0 in progress.** The shard carries the late
+change (specification, section 12) as a patch on its closed, routed
+database (run r11): the changed shard gives **SIGNOFF PASS** with
+`--release` (30 checks, at commit a3ea197), with equivalence to the changed
+RTL as synthesized and with its ports, pins, pin order, outline and the
+place of every start cell frozen. The top, rebuilt on the changed shard's
+views, passed its recorded checks (slack, placement, routing, power, bench,
+size, constrained, exceptions); its whole `--release` run was started at
+commit f85fe4c and its outcome is added to `runs/r11_late_change.rst` and
+here when it ends. Until then the top's last whole SIGNOFF PASS is run r10,
+before the change. `signoff/pending` is empty. The own checks of
+`make checks` pass on the changed build, flat timing of the top with its
+eight changed shards included.
 
-The RTL is frozen from commit 5c56e9e. From there on, an RTL change needs a
-reason from a report, a review finding or a failing test, given in its
-commit; the egress output buffer changed once since, for the top's
-`synack_ready` budget (run r09).
+The RTL is frozen from commit 5c56e9e; the late change is the patch
+`eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
+so the pre-change design stays buildable from committed files.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 ns | shard +65.7 ps, top +30.0 ps setup at SS | r10 |
-| Hold | 0 ps | shard +7.1 ps, top +13.7 ps at FF | r10 |
-| Flat timing, top with eight shards | met | setup +26.3 ps at SS, hold +2.6 ps at FF | r10 |
-| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r10 |
-| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r10 |
-| Shard cells | at most 48,000 | 17,735 logic, 25,295 placed | r10 |
-| Shard outline | at most 35,000 um2 | 34,956 um2 | r10 |
-| Top logic cells | 1.5 x 32,000 in the netlist | 34,845 | r10 |
-| Planned size | 228,000 cells | 175,741 logic cells, 336,749 placed (below) | r10 |
-| IR drop | shard 1%, top 2% | shard 0.47%, top 1.28% on the bump model | r10 |
-| Power | no target | 592.4 mW, shards included (TT, workload) | r10 |
-| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r10 |
-| Port skew | at most 50 ps | shard 13.3 ps, top 34.5 ps | r10 |
-| Coverage | 90% of lines and branches | top 98.8% and 97.1%, shard 100% | r10 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 and 20, shard 30 and 19 | r10 |
-| DRC | no marker | none on three draws of each level | r10 |
+| Clock | 1.0 ns | shard +19.6 ps, top +40.9 ps setup at SS | r11 |
+| Hold | 0 ps | shard +5.4 ps, top +12.8 ps at FF | r11 |
+| Flat timing, top with eight shards | met | setup +9.2 ps at SS, hold +2.6 ps at FF | r11 |
+| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r11 |
+| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r11 |
+| Shard cells | at most 48,000 | 18,065 logic, 30,863 placed | r11 |
+| Shard outline | at most 35,000 um2 | 34,956 um2 | r11 |
+| Top logic cells | 1.5 x 32,000 in the netlist | 35,439 synthesized | r11 |
+| Planned size | 228,000 cells | 179,720 logic cells, 340,552 placed (below) | r11 |
+| IR drop | shard 1%, top 2% | shard 0.46%; top 1.28% at r10, r11 pending | r11, r10 |
+| Power | no target | 592.4 mW, shards included (TT, workload) | r11 |
+| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r11 |
+| Port skew | at most 50 ps | shard 11.6 ps; top 34.5 ps at r10 | r11, r10 |
+| Coverage | 90% of lines and branches | shard 100% and 100%; top 98.8% and 97.1% at r10 | r11, r10 |
+| Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 at r10 | r11, r10 |
+| DRC | no marker | changed shard clean; top three draws clean at r10 | r11, r10 |
 
-The placed cells by kind, from `make cells` on the run r10 databases. The
+The placed cells by kind, from `make cells` on the run r11 databases. The
 design column is the top plus eight shards; the plan's 228,000 cells are
-logic cells (24,000 a shard and 36,000 at the top).
+logic cells (24,000 a shard and 36,000 at the top). The shard's logic
+cells include the 494 new cells of the patch.
 
 | Kind | Shard, each | Top alone | Design |
 |---|---|---|---|
-| Logic cells of the netlist | 17,570 | 35,181 | 175,741 |
-| Clock tree buffers | 612 | 955 | 5,851 |
-| Hold buffers | 4,245 | 9,429 | 43,389 |
-| Slew and timing repair buffers | 1,772 | 28,564 | 42,740 |
-| Port buffers | 701 | 393 | 6,001 |
-| Spare cells and their ties | 375 | 0 | 3,000 |
+| Logic cells of the netlist | 18,065 | 35,200 | 179,720 |
+| Clock tree buffers | 612 | 1,012 | 5,908 |
+| Hold buffers | 4,245 | 10,008 | 43,968 |
+| Slew and timing repair buffers | 1,808 | 27,665 | 42,129 |
+| Port buffers | 701 | 200 | 5,808 |
+| Spare cells and their ties | 374 | 0 | 2,992 |
 | Tie cells | 20 | 60 | 220 |
 | Tap cells | 5,038 | 19,503 | 59,807 |
-| Placed cells, fill and macros aside | 30,333 | 94,085 | 336,749 |
+| Placed cells, fill and macros aside | 30,863 | 93,648 | 340,552 |
 
-Closed since run r09: the top's DRC (M7 strap width, V6 via spacing, and
-the shard's M4 spacing at an SRAM pin edge, each fixed in the grid
-scripts), the `synack_ready` and `promo_ready` budgets (the ready input now
-reaches three flops of a two-entry output buffer), flat hold (from -0.5 to
-+2.6 ps), the spare cells, and the DRC draws (default, `--seed 1` and
-`--seed 2` of each level, all clean). `make signoff` now judges the top only on a
-whole shard run of the current shard files. `runs/r10_closure.rst` holds
-the record, with the DRC draws.
+Closed since run r10: the late change. Its review (findings L2-1 to L2-11
+in the design review) is recorded with a bench phase or a run for each;
+`make eco-bench` passes all 12 runs on the changed RTL. The ECO stage
+(`make eco`) builds 558 patch gates, 64 of them from spares and 494 new,
+and the renewal register from a spare scan flop (`runs/r11_late_change.rst`).
+`make handoff` collects the views with a manifest.
 
 Open:
 
+- The top's `--release` run of the changed build (run r11) is still
+  running at this commit.
+- The spares' mix held only 64 of the patch's 558 gates: it was chosen for
+  the plan's first form of the change, and the patch needs 128 tag-word
+  selects and a compare in each way. The other 494 are new cells placed
+  with every start cell locked, so the patch is not metal-only.
+- Shard setup fell from +65.7 to +19.6 ps and shard hold from +7.1 to
+  +5.4 ps with the patch; flat hold is met by 2.6 ps on `rx_data`.
+- The top's link paths meet flat timing only through a repair pass with
+  budgets tightened by 50 ps (setup) and 40 ps (hold), because flat, the
+  port budgets count from a mean clock arrival that takes in the shards'
+  registers.
+- Six of the top's scan pins (`scan_in[3]`, `scan_in[7]`, `scan_out[2]`,
+  `scan_out[3]`, `scan_out[6]`, `scan_out[7]`) lie on the east edge, where
+  the interface puts every scan pin on the west; and the shard's `req_`
+  and `res_` pins interleave along the south edge rather than forming two
+  halves. `doc/integration.rst` gives the pins as built.
 - Three mutants survive that, by reasoning not proof, change nothing at the
   ports or registers (shard #102 and #108, top #12; run r10 lists them).
-- Flat hold is met by only 2.6 ps, on `rx_data` into the ingress
-  registers, where the top's own timing reads +20.5 ps: flat, the port
-  budgets count from a mean clock arrival that takes in the shards'
-  registers.
-- The top's slew repair keeps 20% of the limit in hand on global routes,
-  which leaves 28,564 repair buffers beside 35,181 logic cells.
-- The late change (specification, section 12) is specified and prepared as
-  patches in `eco/` (`make eco-rtl`, `make eco-bench`); its review, its
-  synthesis against the spare cells, the ECO on the closed shard and its
-  sign-off are still to come.
+- The top's slew repair leaves about 27,700 repair buffers beside 35,200
+  logic cells.
 
 ## Hand-off
 
-`make signoff` builds, for chip integration:
-
-- the shard's LEF abstract and its Liberty views at the slow, typical and
-  fast corners, each written in a session of its own from an SDC without a
-  driving cell (`build/syncache_shard/views/`);
-- for both levels the final netlist (`finish.v`), DEF, parasitics
-  (`finish.spef`) and GDS (`build/LEVEL/`);
-- the constraints of both levels in `constraints/`, with the mode chosen by
-  `SDC_MODE` (func or shift);
-- the top's bump model in `signoff/syncache.bumps.toml`, which the package
-  must meet or better (specification, power grid).
+`make handoff` builds, from a clean checkout, `build/handoff/` for chip
+integration: GDS, DEF, netlist and SPEF of both levels, the changed shard's
+LEF and its Liberty at the slow, typical and fast corners (each written in
+a run of its own from an SDC without a driving cell), the constraints of
+both levels by mode (func and shift), the shard's port budgets and the
+top's bump model, with `MANIFEST.json` naming each file's source, hash and
+sign-off run (`runs/handoff_runs.toml`). `doc/integration.rst` is the
+integrator's document.
 
 ## Documents
 
@@ -109,6 +120,7 @@ Open:
 - `doc/interface.rst`: ports, formats, registers and ordering rules of both
   levels.
 - `doc/design_review.rst`: the review findings with their fixes and tests.
+- `doc/integration.rst`: what chip integration needs of both levels.
 - `doc/models.rst`: the protocol models and what they settled.
 - `runs/index.rst`: the table of deciding runs and their records.
 
@@ -140,6 +152,9 @@ Other targets:
     make cells                        # placed cells of each level by kind
     make eco-bench                    # late change: patched bench on the
                                       # patched RTL, in build/eco
+    make eco                          # late change on the routed shard,
+                                      # in build/syncache_shard_eco
+    make handoff                      # views for chip integration
     python3 scripts/bump_sources.py build/syncache/floorplan.def
                                       # the top's bump feed points, again
                                       # after the die or its M9 straps change
