@@ -108,7 +108,7 @@ both in the func mode.
 ==================================  ====================  ====================
 Figure                              Shard, changed        Top
 ==================================  ====================  ====================
-Verdict, ``--release``              SIGNOFF PASS (30)     see section 5
+Verdict, ``--release``              SIGNOFF PASS (30)     SIGNOFF PASS (30)
 Setup WNS, func, SS (ps)            +19.6                 +40.9 (record run)
 Hold WNS, func, FF (ps)             +5.4                  +12.8 (record run)
 Flat timing, setup and hold (ps)    n/a                   +9.2 and +2.6
@@ -129,8 +129,15 @@ The shard's frozen check also keeps the place of every start cell, with
 5 Release of the top
 ====================
 
-The top's release run was started at commit f85fe4c. Its outcome is added
-here when it ends.
+The top's release run at commit f85fe4c gives **SIGNOFF PASS** with 30
+checks (frozen, antenna, rebuilt and faults not applicable), DRC and the
+levels check on the changed shard's release run included:
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS syncache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its main figures: setup +40.9 ps, hold +12.8 ps, 592.44 mW. Release 1.0 is
+commit f85fe4c.
 
 6 Not judged or still weak
 ==========================

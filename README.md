@@ -17,17 +17,16 @@ stage (`flow/picture.tcl`) and copied from the layout of run r11, with the chang
 
 ## Status
 
-**Late change in, release 1.0 in progress.** The shard carries the late
+**Release 1.0**, at commit f85fe4c (run r11): both levels give **SIGNOFF
+PASS** with `--release` on the changed build, the shard with 30 checks and
+the top with 30. CI passed in a clean clone of 8ed2ff3 with an empty HOME
+(32 minutes). The shard carries the late
 change (specification, section 12) as a patch on its closed, routed
 database (run r11): the changed shard gives **SIGNOFF PASS** with
 `--release` (30 checks, at commit a3ea197), with equivalence to the changed
 RTL as synthesized and with its ports, pins, pin order, outline and the
 place of every start cell frozen. The top, rebuilt on the changed shard's
-views, passed its recorded checks (slack, placement, routing, power, bench,
-size, constrained, exceptions); its whole `--release` run was started at
-commit f85fe4c and its outcome is added to `runs/r11_late_change.rst` and
-here when it ends. Until then the top's last whole SIGNOFF PASS is run r10,
-before the change. `signoff/pending` is empty. The own checks of
+views, gives SIGNOFF PASS with `--release` at commit f85fe4c. `signoff/pending` is empty. The own checks of
 `make checks` pass on the changed build, flat timing of the top with its
 eight changed shards included.
 
@@ -80,8 +79,6 @@ and the renewal register from a spare scan flop (`runs/r11_late_change.rst`).
 
 Open:
 
-- The top's `--release` run of the changed build (run r11) is still
-  running at this commit.
 - The spares' mix held only 64 of the patch's 558 gates: it was chosen for
   the plan's first form of the change, and the patch needs 128 tag-word
   selects and a compare in each way. The other 494 are new cells placed
