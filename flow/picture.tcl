@@ -29,8 +29,13 @@ foreach flavour {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_64x256} {
     read_lef $platform/lef/$macro.lef
 }
+# The top's picture takes the shard abstract from the same folder as the
+# top's flow (SHARD_DIR), never from one that another build wrote.
 if {$design ne "syncache_shard"} {
-    read_lef [file dirname $build_dir]/syncache_shard/views/syncache_shard.lef
+    if {![info exists ::env(SHARD_DIR)]} {
+        error "the top's picture needs SHARD_DIR, the folder of the shard that it is built on"
+    }
+    read_lef $::env(SHARD_DIR)/views/syncache_shard.lef
 }
 read_def $build_dir/$stage.def
 

@@ -10,12 +10,12 @@ set sram_macros {}
 set hard_blocks {syncache_shard}
 # The shards' SRAMs have no drawn layout and stay empty cells in the GDS
 set layout_black_boxes {fakeram_256x128 fakeram7_64x256}
-# A build with the late change takes its shard from the folder in SHARD_DIR.
-if {[info exists ::env(SHARD_DIR)]} {
-    set views_dir $::env(SHARD_DIR)/views
-} else {
-    set views_dir [file dirname $build_dir]/syncache_shard/views
+# The top takes its shard's views from the folder in SHARD_DIR, the one
+# that the build writes them to; no other folder is read.
+if {![info exists ::env(SHARD_DIR)]} {
+    error "the top needs SHARD_DIR, the folder of the shard that it is built on"
 }
+set views_dir $::env(SHARD_DIR)/views
 set use_slvt    0
 
 # ===========================================================================
