@@ -475,13 +475,24 @@ foreach {ports edge begin end} $pin_regions {
 }
 
 # Each chain's ports sit on their own share of the scan edge, in the order
-# in which placement stitches the chains.
+# in which placement stitches the chains. A level whose scan ports also
+# serve chains that run through its blocks lists every pair, in edge order,
+# in scan_pin_pairs.
+if {[info exists scan_pin_pairs]} {
+    set pin_pairs $scan_pin_pairs
+} else {
+    set pin_pairs [lmap chain $scan_chains {lrange $chain 0 1}]
+}
 lassign $scan_pin_region scan_edge scan_begin scan_end
-set share [expr {($scan_end - $scan_begin) / [llength $scan_chains]}]
+set share [expr {($scan_end - $scan_begin) / [llength $pin_pairs]}]
 set index 0
-foreach chain $scan_chains {
+foreach pair $pin_pairs {
     set begin [expr {$scan_begin + $index * $share}]
-    set_io_pin_constraint -pin_names [get_ports [lrange $chain 0 1]] \
+    set ports [get_ports $pair]
+    if {[llength $ports] != 2} {
+        error "scan pin pair $pair names [llength $ports] ports"
+    }
+    set_io_pin_constraint -pin_names $ports \
         -region $scan_edge:[format %.3f-%.3f $begin [expr {$begin + $share}]]
     incr index
 }

@@ -92,6 +92,16 @@ set scan_chains {
     {scan_in[10] scan_out[10] clk}
     {scan_in[11] scan_out[11] pclk}
 }
+# Every scan port sits on the west edge of the spine, as the interface
+# places it: from south to north the chains through the south row of
+# shards (4 to 7), the top's own chains (8 to 11), and the chains through
+# the north row (0 to 3), so that each row's chains leave the edge on its
+# side of the spine. Left out, ports 0 to 7 were free to take either open
+# edge, and six of them went east.
+set scan_pin_pairs {}
+foreach chain {4 5 6 7 8 9 10 11 0 1 2 3} {
+    lappend scan_pin_pairs [list scan_in\[$chain\] scan_out\[$chain\]]
+}
 set scan_exclude_pattern    {^u_(core|apb)_reset\.}
 set scan_last_avoid_pattern {_sync\.meta}
 set scan_band               10.0
