@@ -28,6 +28,7 @@ fi
 SH
 chmod +x stand_in_pnr.sh
 export PNR="$scratch/stand_in_pnr.sh"
+export PNR_VERSION="stand-in 1.0"
 
 # gds FILE LEVEL SHIFT VIA: a GDS whose shard cell holds a rectangle moved
 # by SHIFT and a via cell named VIA. The top's file also places the shard,
@@ -119,7 +120,7 @@ listed = {entry["file"]: entry for entry in manifest["files"]}
 present = {os.path.relpath(os.path.join(folder, name), "out")
            for folder, _, names in os.walk("out") for name in names} - {"MANIFEST.json"}
 problems = []
-if len(listed) != 18 or set(listed) != present:
+if len(listed) != 20 or set(listed) != present:
     problems.append(f"{len(listed)} files listed, {len(present)} present")
 for name, entry in listed.items():
     data = open(os.path.join("out", name), "rb").read()
@@ -131,12 +132,17 @@ for name, entry in listed.items():
         problems.append(f"{name}: not equal to {entry['source']}")
 if len(manifest["commit"]) != 40:
     problems.append("no commit")
+if manifest.get("layout_tool_version") != "stand-in 1.0":
+    problems.append("no layout tool version")
+for level in ("syncache_shard", "syncache"):
+    if f"{level}/{level}.odb" not in listed:
+        problems.append(f"no finished database of {level}")
 for problem in problems:
     print(problem)
 sys.exit(1 if problems else 0)
 PY
     then
-        echo "complete: manifest lists all 18 files with their hashes, sizes, sources and runs"
+        echo "complete: manifest lists all 20 files, databases included, with their hashes, sizes, sources, runs and the layout tool's version"
         passed=$((passed + 1))
     else
         echo "complete: manifest does not match the folder"
@@ -147,6 +153,15 @@ fi
 # One view removed
 rm build/syncache_shard_eco/views/syncache_shard_typical.lib
 expect view_missing fail
+
+# A finished database missing
+make_build
+rm build/syncache/finish.odb
+expect top_database_missing fail
+
+# No layout tool version for the databases
+make_build
+PNR_VERSION= expect layout_tool_version_unset fail
 
 # One file empty
 make_build
