@@ -17,12 +17,16 @@ LEVELS        = syncache_shard syncache
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_RUN   = signoff run -j $(THREADS)
 
+# Flags of the sign-off runs that make signoff makes: --record to renew
+# runs/signoff.csv from whole runs, --release for the release bars
+SIGNOFF_FLAGS ?=
+
 # Mutants run in CI from the first landing whose bench passes
 CI_MUTANTS   ?= ,mutants
 
 .PHONY: all bench model synth floorplan place cts route finish views \
         equiv early signoff checks cells check-cases ci ci-signoff ci-flow ci-equiv ci-early \
-        ci-floorplan eco-rtl eco-bench eco-synth eco-patch eco eco-equiv handoff clean FORCE
+        ci-floorplan eco-rtl eco-bench eco-synth eco-patch eco eco-equiv release handoff clean FORCE
 
 # ===========================================================================
 # Content stamps
@@ -262,15 +266,24 @@ early: $(BUILD_ROOT)/syncache_shard/place.odb $(BUILD_ROOT)/syncache/synth/synca
 # the shard files that the top reads.
 signoff: $(BUILD_ROOT)/syncache_shard/finish.odb $(SHARD_DIR)/finish.odb $(ECO_BUILD)/synth/syncache_shard.v views $(BUILD_ROOT)/syncache/finish.odb
 	@status=0; \
-	$(SIGNOFF_RUN) signoff/syncache_shard.toml --out $(BUILD_ROOT)/signoff/syncache_shard || status=1; \
-	$(SIGNOFF_RUN) signoff/syncache_shard_eco.toml --out $(BUILD_ROOT)/signoff/syncache_shard_eco || status=1; \
+	$(SIGNOFF_RUN) signoff/syncache_shard.toml $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/syncache_shard || status=1; \
+	$(SIGNOFF_RUN) signoff/syncache_shard_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/syncache_shard_eco || status=1; \
 	if scripts/shard_run_current --build-root $(BUILD_ROOT) --shard-dir $(SHARD_DIR); then \
-	    $(SIGNOFF_RUN) signoff/syncache.toml --out $(BUILD_ROOT)/signoff/syncache || status=1; \
+	    $(SIGNOFF_RUN) signoff/syncache.toml $(SIGNOFF_FLAGS) --out $(BUILD_ROOT)/signoff/syncache || status=1; \
 	else \
 	    status=1; \
 	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# The release procedure, from a clean clone of the commit named in the
+# README and an empty build folder: every level built and judged with the
+# release bars, the own checks, then the hand-off of what was judged.
+release:
+	@if [ -n "$$(git status --porcelain)" ]; then git status --short; echo "release: the working tree is not clean"; exit 1; fi
+	@if [ -n "$$(ls -A $(BUILD_ROOT)/ 2>/dev/null)" ]; then echo "release: $(BUILD_ROOT)/ is not empty"; exit 1; fi
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
 
 # ===========================================================================
 # Hand-off
@@ -279,7 +292,7 @@ signoff: $(BUILD_ROOT)/syncache_shard/finish.odb $(SHARD_DIR)/finish.odb $(ECO_B
 # Views of both levels for chip integration, with a manifest that names the
 # sign-off run behind each file (runs/handoff_runs.toml)
 handoff: $(SHARD_DIR)/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
-	PNR='$(PNR)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	PNR='$(PNR)' PNR_VERSION='$(PNR_VERSION)' THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    scripts/handoff --build-root $(BUILD_ROOT) --shard-dir $(notdir $(SHARD_DIR)) --out $(BUILD_ROOT)/handoff
 
 # ===========================================================================
