@@ -20,6 +20,11 @@ cd "$scratch"
 cat > stand_in_pnr.sh <<'SH'
 #!/bin/bash
 [ "${STAND_IN_EMPTY:-0}" = 1 ] && exit 0
+# Like the top's flow, the stand-in takes the shard's views only from SHARD_DIR.
+if [ "$DESIGN" = syncache ] && [ ! -f "${SHARD_DIR:-/none}/views/syncache_shard.lef" ]; then
+    echo "the top needs SHARD_DIR with the shard's views" >&2
+    exit 1
+fi
 echo "create_clock -name clk -period 1000 [get_ports clk]" > "$SDC_OUT"
 echo "# $DESIGN $SDC_MODE" >> "$SDC_OUT"
 if [ -n "${STAND_IN_TOUCH:-}" ]; then
