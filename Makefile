@@ -305,7 +305,7 @@ handoff: $(SHARD_DIR)/finish.odb views $(BUILD_ROOT)/syncache/finish.odb
 CHECKS_DIR = $(BUILD_ROOT)/checks
 CHECK_ENV  = BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PNR='$(PNR)' SIM='$(SIM)' SHARD_DIR=$(SHARD_DIR)
 CHECK_RUNS = scan_shift_syncache_shard scan_shift_syncache reset_x floorplan_syncache_shard floorplan_syncache \
-             targets_syncache_shard targets_syncache flat_timing
+             targets_syncache_shard targets_syncache flat_timing bumps
 
 checks: $(SHARD_DIR)/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	@mkdir -p $(CHECKS_DIR)
@@ -332,6 +332,19 @@ check-targets_%:
 
 check-flat_timing:
 	$(CHECK_ENV) $(PNR) scripts/flat_timing.tcl
+
+# The committed bump model (a generated file) against the one that this
+# build's floorplan gives
+BUMP_MODEL ?= signoff/syncache.bumps.toml
+check-bumps: $(BUILD_ROOT)/syncache/floorplan.odb
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/bump_sources.py $(BUILD_ROOT)/syncache/floorplan.def $(CHECKS_DIR)/bumps.toml
+	@if diff -q $(CHECKS_DIR)/bumps.toml $(BUMP_MODEL) > /dev/null; then \
+	    echo "bump model: $(BUMP_MODEL) equals the one from this floorplan"; \
+	else \
+	    { diff $(CHECKS_DIR)/bumps.toml $(BUMP_MODEL) || true; } | head -n 6; \
+	    echo "bump model: FAIL $(BUMP_MODEL) differs from the one from this floorplan; run scripts/bump_sources.py"; exit 1; \
+	fi
 
 # Each own check against inputs broken on purpose, which it must fail
 # Placed cells of each level by kind, against the planned size
