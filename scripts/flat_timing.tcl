@@ -36,12 +36,12 @@ proc fail {message} {
 set top_netlist   $build_root/$top/finish.v
 set top_spef      $build_root/$top/finish.spef
 
-# An ECO build names the folder of its own shard.
-if {[info exists ::env(SHARD_DIR)]} {
-    set shard_dir $::env(SHARD_DIR)
-} else {
-    set shard_dir $build_root/$shard
+# The top is timed with the shard that it was built on, whose folder only
+# SHARD_DIR names.
+if {![info exists ::env(SHARD_DIR)]} {
+    error "flat timing needs SHARD_DIR, the folder of the shard that the top is built on"
 }
+set shard_dir $::env(SHARD_DIR)
 set shard_netlist $shard_dir/finish.v
 set shard_spef    $shard_dir/finish.spef
 
