@@ -11,17 +11,19 @@
 set -u
 build_root=${BUILD_ROOT:-build}
 timer=${PNR:?PNR names no timer}
+# The shard that the top is built on. Its copy in each case's folder is
+# named syncache_shard, and flat timing reads it through SHARD_DIR.
+shard_source=${SHARD_DIR:?SHARD_DIR names no shard folder}
 cases=$(dirname "$0")
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
 # A build folder whose final files are links to the real ones
 link_root() {
-    for level in syncache syncache_shard; do
-        mkdir -p "$1/$level"
-        for file in finish.v finish.spef; do
-            ln -s "$(realpath -m "$build_root/$level/$file")" "$1/$level/$file"
-        done
+    mkdir -p "$1/syncache" "$1/syncache_shard"
+    for file in finish.v finish.spef; do
+        ln -s "$(realpath -m "$build_root/syncache/$file")" "$1/syncache/$file"
+        ln -s "$(realpath -m "$shard_source/$file")" "$1/syncache_shard/$file"
     done
 }
 
@@ -30,7 +32,8 @@ failed=0
 
 # Unchanged inputs
 link_root "$scratch/base"
-BUILD_ROOT=$scratch/base $timer scripts/flat_timing.tcl > "$scratch/base.log" 2>&1
+BUILD_ROOT=$scratch/base SHARD_DIR=$scratch/base/syncache_shard $timer scripts/flat_timing.tcl \
+    > "$scratch/base.log" 2>&1
 echo "inputs as built: $(grep -E '^flat_timing: ' "$scratch/base.log" | tail -n 1)"
 
 # Changed inputs
@@ -54,7 +57,7 @@ for case_file in "$cases"/*.sh; do
     (
         set -e
         source "$case_file"
-        BUILD_ROOT=$case_root $timer scripts/flat_timing.tcl
+        BUILD_ROOT=$case_root SHARD_DIR=$case_root/syncache_shard $timer scripts/flat_timing.tcl
     ) > "$scratch/$name.log" 2>&1
     code=$?
     if [ "$code" -eq 0 ]; then
