@@ -278,12 +278,14 @@ signoff: $(BUILD_ROOT)/syncache_shard/finish.odb $(SHARD_DIR)/finish.odb $(ECO_B
 
 # The release procedure, from a clean clone of the commit named in the
 # README and an empty build folder: every level built and judged with the
-# release bars, the own checks, then the hand-off of what was judged.
+# release bars, the own checks, the hand-off of what was judged, and the
+# own checks against broken inputs.
 release:
 	@if [ -n "$$(git status --porcelain)" ]; then git status --short; echo "release: the working tree is not clean"; exit 1; fi
 	@if [ -n "$$(ls -A $(BUILD_ROOT)/ 2>/dev/null)" ]; then echo "release: $(BUILD_ROOT)/ is not empty"; exit 1; fi
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-cases
 
 # ===========================================================================
 # Hand-off
