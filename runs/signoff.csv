@@ -3,19 +3,19 @@ syncache,bench_latency_cycles,14
 syncache,bench_rx_per_kcycle,1000
 syncache,bench_window_end_ns,7243
 syncache,bench_window_start_ns,3243
-syncache,cell_area_um2,9400.89
+syncache,cell_area_um2,9348.87
 syncache,core_area_um2,442719
 syncache,die_area_um2,449362
 syncache,excepted_endpoints,1482
 syncache,exceptions,20
-syncache,hold_slack_ns,0.012824
+syncache,hold_slack_ns,0.013123
 syncache,max_delays_ns,1
 syncache,period_ns,1
-syncache,power_mw,592.41
-syncache,setup_slack_ns,0.040888
+syncache,power_mw,592.677
+syncache,setup_slack_ns,0.027807
 syncache,synth_cells,35439
 syncache,timed_endpoints,52267
-syncache,wire_length_um,2.02892e+06
+syncache,wire_length_um,2.04432e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243
