@@ -34,6 +34,9 @@ r10    syncache_shard  sign-off         +65.7     0           +7.1      2 edges 
 r10    syncache        sign-off         +30.0     0           +13.7     481 edges 0      9,519
 r11    syncache_shard  ECO, sign-off    +19.6     0           +5.4      n/a       0      4,202
 r11    syncache        sign-off         +40.9     0           +12.8     n/a       n/a    9,401
+r12    syncache_shard  sign-off         +65.7     0           +7.1      n/a       0      4,154
+r12    syncache_shard  ECO, sign-off    +19.6     0           +5.4      n/a       0      4,202
+r12    syncache        sign-off         +27.8     0           +13.1     n/a       0      9,349
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
@@ -57,6 +60,7 @@ The records are kept one file per run:
 - ``r09_second_signoff.rst``
 - ``r10_closure.rst``
 - ``r11_late_change.rst``
+- ``r12_release_1_0_1.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is
