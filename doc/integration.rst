@@ -17,12 +17,43 @@ bumps over its whole area. Ports, formats, functions and registers are given
 in the Asyut-SYNC interface, and floorplan and clocking in the Asyut-SYNC
 specification. This document gives what the chip needs beyond them.
 
-The top's netlist, parasitics and constraints are those of run r10. The
-shard is delivered with the late change (section 7), made on the database of
-run r10. Figures marked r10 come from that run's record or from its final
-files. Results of the changed shard, and the results of the top that depend
-on it, are not given here. For slack, latency, IR drop and power, see the
-README's targets table.
+Everything delivered is the build of release 1.0.1 (run r12): the shard
+with the late change (section 7), made as an ECO on the routed database of
+the frozen shard, and the top laid out on that shard's views. Figures marked
+r12 come from that build's final files or from its sign-off runs, which
+section 1.1 summarizes.
+
+1.1 Results of the delivered build
+----------------------------------
+
+The sign-off runs of the delivered build give the figures below: the
+changed shard by ``signoff run signoff/syncache_shard_eco.toml`` and the top
+by ``signoff run signoff/syncache.toml``, whole runs with ``--record``, and
+flat timing of the top with its eight shards by ``make check-flat_timing``,
+all on one build at 8 threads whose flow inputs are those of release 1.0.1
+(run r12). Setup is at SS and hold at FF, both in mode ``func`` unless
+marked.
+
+==================================  ==================  ==================
+Figure (r12)                        Changed shard       Top
+==================================  ==================  ==================
+Verdict                             SIGNOFF PASS        SIGNOFF PASS
+Setup WNS (ps)                      +19.6               +27.8
+Hold WNS (ps)                       +5.4                +13.1
+Flat timing, setup and hold (ps)    n/a                 +3.2 and +6.8
+Static IR drop, VDD / VSS           0.45% / 0.46% (1%)  1.28% / 1.10% (2%)
+Power, TT, workload (mW)            71.77               592.68, shards
+                                                        included
+Clock latency at SS (ps)            273                 724
+Port skew at SS (ps)                11.6 (50)           23.0 (50)
+DRC markers judged                  0                   0
+==================================  ==================  ==================
+
+The flat timing check times the top's netlist with all eight shard
+netlists, each with its own parasitics. Its worst setup path is the
+``synack_data`` output against its port budget, which flat counts from a
+mean clock arrival that takes in the shards' registers; its worst hold is
+a scan input in mode ``shift`` at FF (func at FF: +7.0 ps).
 
 2 Shard partition
 =================
@@ -30,7 +61,7 @@ README's targets table.
 2.1 Outline and pins
 --------------------
 
-The shard's abstract (``syncache_shard.lef``, r10) is a block of
+The shard's abstract (``syncache_shard.lef``, r12) is a block of
 263.142 x 132.84 um. Its 699 signal pins are M5 shapes of 0.024 x 0.084 um on
 the south edge of the outline in the reference orientation. The abstract
 obstructs M1 to M6 over the whole outline, so the top routes across a shard
@@ -91,24 +122,24 @@ clock tree paths of ``clk``. The top's tree drives every shard's ``clk`` pin
 that much ahead of the top's own registers, so that the registers on both
 sides of a shard port see the same clock.
 
-The delivered top was built against the views of run r10. Their delays for
-a rising edge at two input slews are listed below.
+The delivered top was built against the changed shard's views of run r12.
+Their delays for a rising edge at two input slews are listed below.
 
 =========  ================  =============  ===========
 Corner     Input slew (ps)   Earliest (ps)  Latest (ps)
 =========  ================  =============  ===========
-slow       20                240.1          284.6
-slow       40                246.4          290.9
-typical    20                172.0          201.5
-typical    40                176.8          206.3
-fast       20                133.3          156.8
-fast       40                136.6          160.0
+slow       20                240.9          285.5
+slow       40                247.3          291.8
+typical    20                173.6          202.0
+typical    40                178.4          206.8
+fast       20                134.5          157.0
+fast       40                137.8          160.2
 =========  ================  =============  ===========
 
-The top is not laid out again for the late change. A changed shard whose insertion
-delay differs from these values moves its port registers against the top's
-facing registers by the difference, which the port skew and the flat timing
-of the README's targets table judge.
+The top's tree was built against these values. A shard whose insertion
+delay differs from them moves its port registers against the top's facing
+registers by the difference, which the port skew and the flat timing of
+section 1.1 judge.
 
 2.4 Supply pins
 ---------------
@@ -116,7 +147,7 @@ of the README's targets table judge.
 The shard offers ``VDD`` and ``VSS`` on M6, as 25 straps of each net, 0.288 um
 wide, across the core from x = 1.080 to 262.062 um at a pitch of 5.4 um. The
 first ``VSS`` strap starts at y = 1.449 um and the first ``VDD`` strap at
-y = 1.833 um (abstract, r10).
+y = 1.833 um (abstract, r12).
 
 The top joins them from M7 (``flow/syncache.tcl``, ``flow/floorplan.tcl``):
 
@@ -139,9 +170,10 @@ add.
 3.1 Outline and ports
 ---------------------
 
-The die is 1,151.766 x 390.150 um (final DEF, r10). Its 1,653 signal pins are
-on M4 and M6, within the spine's height from y = 134.8 to 255.3 um, 619 on
-the west edge and 1,034 on the east edge. The supply pins are on M9.
+The die is 1,151.766 x 390.150 um (final DEF, r12). Its 1,653 signal pins are
+on M4 and M6, within the spine's height (pin origins from y = 135.1 to
+255.1 um), 625 on the west edge and 1,028 on the east edge. The supply pins
+are on M9.
 
 The ports are grouped as follows. The delay is the part of the cycle outside
 the die, given for inputs and outputs alike (``constraints/syncache.sdc``,
@@ -159,19 +191,19 @@ SYN-ACK link    ``synack_valid``, ``synack_ready``,            514    east      
                 ``synack_data``
 APB             ``apb_`` ports                                 81     west          pclk     4.0
 Scan control    ``scan_en``, ``scan_mode``                     2      west          clk      0.400
-Scan chains     ``scan_in[11:0]``, ``scan_out[11:0]``          24     18 west,      clk      0.400
-                                                                      6 east
+Scan chains     ``scan_in[11:0]``, ``scan_out[11:0]``          24     west          clk      0.400
 ==============  =============================================  =====  ============  =======  ==========
 
-Six scan pins lie on the east edge of the routed top: ``scan_in[3]``,
-``scan_in[7]``, ``scan_out[2]``, ``scan_out[3]``, ``scan_out[6]`` and
-``scan_out[7]``. The ends of chain 11 count from ``pclk``.
+Each scan chain's pair of pins has its own 10 um share of the spine's west
+edge, from south to north chains 4 to 7 (through the south row of shards),
+8 to 11 (the top's own) and 0 to 3 (through the north row). The ends of
+chain 11 count from ``pclk``.
 
 Each delay holds from 0 for hold to the value given for setup, in both
 modes. It counts from the mean clock arrival at the top's registers, not
 from the clock pin, so the chip's registers that face these ports must see
 their clock as late as the top's registers do. The top's clock latency at
-SS is 836 ps (r10).
+SS is 724 ps (r12).
 
 The reset inputs are asserted asynchronously and reach only the clear pins
 of their synchronizers. Each is timed with no delay outside the die, at
@@ -229,7 +261,7 @@ A square of 50 x 50 um at the die's southeast corner (x = 1,101.766 to
 1,151.766 um, y = 0 to 50 um) is kept for the chip's process and temperature
 monitor. It holds no cell and no signal wire of the top. Routing blockages
 cover it on M1 to M7 and a placement blockage covers the rows inside it
-(final DEF, r10). Supply straps may cross it.
+(final DEF, r12). Supply straps may cross it.
 
 4 Scan
 ======
@@ -241,27 +273,25 @@ for i from 0 to 7, runs from ``scan_in[i]`` through the four chains of
 ``u_shard<i>`` in order to ``scan_out[i]``. Each scan flip-flop inverts its
 data, so a chain of odd length inverts the pattern.
 
-The chain lengths below were counted in the final netlists of run r10, by
+The chain lengths below were counted in the final netlists of run r12, by
 following each chain from its ``scan_in`` port through the scan flip-flops
 and the buffers between them. The scan shift check of that run found no
 wrong bit in any chain.
 
 =============  =====  ==========================================  ================
-Chain          Clock  Contents                                    Flip-flops (r10)
+Chain          Clock  Contents                                    Flip-flops (r12)
 =============  =====  ==========================================  ================
-Shard 0 to 2   clk    the shard's flip-flops                      1,787 each
-Shard 3        clk    the shard's flip-flops                      1,786
-Top 0 to 7     clk    the four chains of the shard of that        7,147 each
+Shard 0 to 3   clk    the shard's flip-flops                      1,787 each
+Top 0 to 7     clk    the four chains of the shard of that        7,148 each
                       number
 Top 8 to 10    clk    the top's ``clk`` flip-flops                3,607 each
 Top 11         pclk   the top's ``pclk`` flip-flops               349
 =============  =====  ==========================================  ================
 
-Spare flip-flops stay off the chains. Those that the late change puts to
-use must join the shard's chains, because every flip-flop in use is
-scanned. The lengths of the changed shard's chains, and so of top chains 0
-to 7, are those of its own scan shift check (see the README's targets
-table). Top chains 8 to 11 do not change.
+Spare flip-flops stay off the chains. The one that the late change puts to
+use, the renewal register ``u_pipeline.back_renew``, joined shard chain 3,
+because every flip-flop in use is scanned; 31 spare flip-flops stay off the
+chains, their inputs tied low.
 
 5 Resets
 ========
@@ -316,9 +346,9 @@ the Asyut-SYNC interface, sections 5.1 to 5.3.
 
 The delivered shard carries the security review's late change, made as an
 ECO on the frozen shard's database. Ports, formats and registers are those
-of the frozen design, so the top's netlist, parasitics and constraints do
-not change with it. The top's GDS holds the shard's layout, so it must be
-merged again from the changed shard, which the hand-off checks (section 8).
+of the frozen design, so the top's ports and constraints do not change with
+it. The top is laid out on the changed shard's views, and its GDS holds the
+changed shard's layout, which the hand-off checks (section 8).
 
 At the ports the change alters only the handling of a duplicate SYN whose
 ``seq`` differs from the stored irs:
@@ -346,7 +376,8 @@ each mode are written by a run of the layout tool on the level's final
 database (``flow/sdc_modes.tcl``), so that they hold the port budgets against
 the built clock tree and source no outside file.
 
-The script fails when a file is missing or empty, when
+The script fails when a file is missing or empty, when the layout tool's
+version is not given, when
 ``runs/handoff_runs.toml`` names no sign-off run with a record under
 ``runs/``, when the top's GDS holds another layout of the shard than the
 shard's GDS, or when a copy differs from its source after copying.
@@ -361,6 +392,7 @@ File                                            Contents
 ``syncache_shard/syncache_shard_slow.lib``      timing view at SS, 0.63 V, 100 C
 ``syncache_shard/syncache_shard_typical.lib``   timing view at TT, 0.70 V, 25 C
 ``syncache_shard/syncache_shard_fast.lib``      timing view at FF, 0.77 V, 0 C
+``syncache_shard/syncache_shard.odb``           finished database of the shard
 ``syncache_shard/syncache_shard.def``           placed and routed shard
 ``syncache_shard/syncache_shard.v``             final netlist of the shard
 ``syncache_shard/syncache_shard.spef``          extracted parasitics of the shard
@@ -368,6 +400,7 @@ File                                            Contents
 ``syncache_shard/syncache_shard_shift.sdc``     constraints of the shard, mode ``shift``
 ``syncache_shard/syncache_shard.budget.toml``   port budgets of the shard
 ``syncache/syncache.gds``                       layout of the top, shards included
+``syncache/syncache.odb``                       finished database of the top, shards as blocks
 ``syncache/syncache.def``                       placed and routed top, shards as blocks
 ``syncache/syncache.v``                         final netlist of the top, shards as instances
 ``syncache/syncache.spef``                      extracted parasitics of the top
@@ -375,8 +408,14 @@ File                                            Contents
 ``syncache/syncache_shift.sdc``                 constraints of the top, mode ``shift``
 ``syncache/syncache.bumps.toml``                bump model of the top
 ``MANIFEST.json``                               every file above with its size, SHA-256, kind,
-                                                source and sign-off run, and the commit
+                                                source and sign-off run, the commit and the
+                                                layout tool's version
 ==============================================  ===============================================
+
+The two databases (``.odb``) are OpenROAD databases written by the project's
+layout tool. A database is read by the version of the layout tool that wrote
+it: the manifest names it (``layout_tool_version``), and the Design tools
+document (``tools/README.rst``), section 1, lists it with the other tools.
 
 Times in the constraints are in ps and loads in fF, the units of the ASAP7
 libraries. The SRAMs (``fakeram_256x128``, ``fakeram7_64x256``) have no drawn
