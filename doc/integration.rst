@@ -31,8 +31,10 @@ changed shard by ``signoff run signoff/syncache_shard_eco.toml`` and the top
 by ``signoff run signoff/syncache.toml``, whole runs with ``--record``, and
 flat timing of the top with its eight shards by ``make check-flat_timing``,
 all on one build at 8 threads whose flow inputs are those of release 1.0.1
-(run r12). Setup is at SS and hold at FF, both in mode ``func`` unless
-marked.
+(run r12). The release runs of release 1.0.1 (commit 774298d, ``make
+release`` from a clean clone into an empty build folder) gave the same
+figures on a build whose files equal that one's. Setup is at SS and hold
+at FF, both in mode ``func`` unless marked.
 
 ==================================  ==================  ==================
 Figure (r12)                        Changed shard       Top

@@ -113,3 +113,87 @@ Mutants, all and control            30/30, 19/20    30/30, 19/20    30/30, 20/20
 DRC markers judged                  0               0               0
 Flat timing, setup and hold (ps)    n/a             n/a             +3.2 and +6.8
 ==================================  ==============  ==============  ==============
+
+5 Release run
+=============
+
+The release procedure of the README was run on commit 774298d, with the
+record of section 4 committed:
+
+    git clone REPOSITORY release && cd release      # main at 774298d
+    ln -s /var/cache/asyut/release/build build      # a new, empty folder
+    make release THREADS=8
+
+``make release`` found the working tree clean and the build folder empty,
+then ran ``make signoff SIGNOFF_FLAGS=--release``, ``make handoff`` and
+``make check-cases``. It ended with status 0 after 7,788 s (2 hours 10
+minutes) at 8 threads: every stage of both levels from synthesis, the three
+sign-off runs with ``--release`` (-j 8), the own checks, the hand-off and
+the cases.
+
+=====================================  ==================  ==================  ==================
+Release run (``--release``)            Shard               Changed shard       Top
+=====================================  ==================  ==================  ==================
+Verdict                                SIGNOFF PASS (29)   SIGNOFF PASS (30)   SIGNOFF PASS (30)
+Not applicable                         frozen, antenna,    antenna, rebuilt,   frozen, antenna,
+                                       rebuilt, levels,    levels, faults      rebuilt, faults
+                                       faults
+Lock, record                           pass, 18 of 18      pass, 18 of 18      pass, 19 of 19
+Setup WNS, func, SS (ps)               +65.7               +19.6               +27.8
+Hold WNS, func, FF (ps)                +7.1                +5.4                +13.1
+Static IR drop, VDD / VSS              0.44% / 0.47%       0.45% / 0.46%       1.28% / 1.10%
+Power (mW)                             71.74               71.77               592.68
+Port skew at SS (ps)                   13.3                11.6                23.0
+Coverage, lines and branches           100% and 100%       100% and 100%       98.8% and 97.2%
+Mutants, all and control               30/30, 19/20        30/30, 19/20        30/30, 20/20
+DRC markers judged                     0                   0                   0 (928 of 4,640
+                                                                               windows)
+Run time (s)                           787                 967                 5,404 (DRC)
+=====================================  ==================  ==================  ==================
+
+The top's levels check read the changed shard's release run of the same
+``make signoff``, after ``scripts/shard_run_current`` had passed it.
+
+Own checks (``make checks``), all passed: scan shift of the shard (four
+chains of 1,787 flip-flops) and of the top (chains 0 to 7 of 7,148, 8 to 10
+of 3,607, 11 of 349), reset in four-state simulation, floorplan and scan of
+both levels, targets of both levels, flat timing (setup +3.2 ps at SS, hold
++7.0 ps at FF in func and +6.8 ps in shift), and the bump model, equal to
+the committed one. ``make handoff`` collected 20 files and the manifest,
+at commit 774298d with a clean tree, runs r12, and the layout tool's
+version. ``make check-cases`` passed every case: bumps 3, floorplan 4,
+targets 3, flat timing 5, hand-off 12, release guards 2, reset 3, scan
+shift 7, shard run guard 5, shard views 6.
+
+The release build equals the record build of section 4: the synthesized
+netlists, final DEF, netlists, SPEF and databases of all three
+configurations and the shard views have the same SHA-256, and the GDS files
+differ only in their date records (the same digest with BGNLIB and BGNSTR
+left out). Every recorded figure of the release runs equals the record.
+
+6 Against run r11
+=================
+
+- The shards are unchanged: every recorded figure and the views are those
+  of run r11.
+- The top's scan pins moved to the west edge, and its placement with them:
+  setup +27.8 ps (+40.9), hold +13.1 ps (+12.8), power 592.68 mW (592.41),
+  wire length 2,044,322 um (2,028,920), port skew 23.0 ps (34.5 at r10),
+  clock latency at SS 724 ps; flat timing setup +3.2 ps (+9.2) and hold
+  +6.8 ps (+2.6).
+- The hand-off holds the two finished databases; its manifest names the
+  layout tool's version and runs r12.
+- The record (``runs/signoff.csv``) comes from whole runs of all three
+  configurations.
+
+7 Not judged or still weak
+==========================
+
+- Flat setup is met by 3.2 ps, on the ``synack_data`` output against its
+  port budget, which flat counts from a mean clock arrival that takes in
+  the shards' registers.
+- The GDS writer stamps each build's date, so the GDS files, and the
+  hand-off's hashes of them, differ from build to build although the
+  layout is the same.
+- CI stops at placement and never runs ``make release``; only a release
+  run shows that the whole procedure works from committed files.

@@ -17,14 +17,21 @@ stage (`flow/picture.tcl`) and copied from the layout of run r12 (release 1.0.1)
 
 ## Status
 
-**Release 1.0.1** is the commit whose release run, made by the release
-procedure below from a clean clone into an empty build folder, is recorded
-in run r12 (`runs/r12_release_1_0_1.rst`). Release 1.0 (commit f85fe4c, run r11) was judged in a build folder
+**Release 1.0.1** is commit 774298d. Its release run (run r12,
+`runs/r12_release_1_0_1.rst`, section 5) followed the release procedure
+below: `make release THREADS=8` in a clean clone of 774298d with an empty
+build folder passed in 2 hours 10 minutes. All three configurations give
+**SIGNOFF PASS** with `--release` on that build (the shard before the late
+change with 29 checks, the changed shard and the top with 30, lock and
+record included), flat timing and every own check pass, `make handoff`
+collected 20 files, and every case of `make check-cases` passes. CI
+(`.ci/run`) passed in a clean clone of 774298d with an empty HOME (30
+minutes). Release 1.0 (commit f85fe4c, run r11) was judged in a build folder
 that held files of earlier builds, and `make signoff` did not run from an
 empty one; run r12 fixes that and every other read of a file that only
 another build writes. The figures below come from the whole `--record`
-runs of run r12 on a build whose flow inputs are those of the release
-commit. `signoff/pending` is empty.
+runs of run r12, on a build whose files equal the release build's (GDS
+date records aside), and the release runs gave the same figures. `signoff/pending` is empty.
 
 The RTL is frozen from commit 5c56e9e; the late change is the patch
 `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
