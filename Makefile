@@ -348,11 +348,12 @@ check-bumps: $(BUILD_ROOT)/syncache/floorplan.odb
 	    echo "bump model: FAIL $(BUMP_MODEL) differs from the one from this floorplan; run scripts/bump_sources.py"; exit 1; \
 	fi
 
-# Each own check against inputs broken on purpose, which it must fail
-# Placed cells of each level by kind, against the planned size
+# Placed cells of each level by kind, against the planned size; fails over
+# the recovery targets (hold and repair buffers, global-route overflow)
 cells: $(SHARD_DIR)/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	scripts/cell_table --build-root $(BUILD_ROOT) --shard-dir $(SHARD_DIR)
 
+# Each own check against inputs broken on purpose, which it must fail
 check-cases: $(BUILD_ROOT)/syncache_shard/finish.odb $(BUILD_ROOT)/syncache/finish.odb
 	@for script in tests/cases/*/run.sh; do \
 	    echo "cases of $$(basename $$(dirname $$script))"; \

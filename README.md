@@ -156,7 +156,9 @@ Other targets:
     make release                      # the release procedure (below)
     make checks                       # own checks on the final databases
     make check-cases                  # own checks against broken inputs
-    make cells                        # placed cells of each level by kind
+    make cells                        # placed cells of each level by kind,
+                                      # held against the buffer and
+                                      # overflow targets
     make eco-bench                    # late change: patched bench on the
                                       # patched RTL, in build/eco
     make eco                          # late change on the routed shard,
