@@ -167,6 +167,46 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
             }
         }
 
+        # Flops under one clock gate follow each other, in the order above,
+        # and the gates' groups follow each other in the order in which the
+        # route above first meets them. A hop between two gates' groups
+        # crosses the skew between their branches, which hold repair then
+        # pays for with buffers; so the chain takes one such hop a group.
+        # The group of the route's last flop comes last, so that the chain
+        # still ends on that flop, beside its scan_out pin: the path from
+        # the last flop to scan_out is timed in every mode.
+        set groups [dict create]
+        foreach inst $order {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        # Likewise the chain still starts on the route's first flop. Where
+        # the first and the last flop share a gate, that group is split in
+        # two halves of the route, which cost one more hop.
+        set first_group [[[[lindex $order 0] findITerm CLK] getNet] getName]
+        set last_group [[[[lindex $order end] findITerm CLK] getNet] getName]
+        set head {}
+        set tail [dict get $groups $last_group]
+        if {$first_group eq $last_group} {
+            set middle [lindex $order [expr {[llength $order] / 2}]]
+            set head {}
+            set tail {}
+            set position [lsearch -exact $order $middle]
+            foreach inst [dict get $groups $last_group] {
+                if {[lsearch -exact $order $inst] < $position} {
+                    lappend head $inst
+                } else {
+                    lappend tail $inst
+                }
+            }
+        }
+        set order $head
+        dict for {gate members} $groups {
+            if {$gate ne $last_group} {
+                lappend order {*}$members
+            }
+        }
+        lappend order {*}$tail
+
         # A chain must not end on a synchronizer's first stage, whose output
         # would then reach a port.
         if {$scan_last_avoid_pattern ne ""} {
