@@ -37,6 +37,8 @@ r11    syncache        sign-off         +40.9     0           +12.8     n/a     
 r12    syncache_shard  sign-off         +65.7     0           +7.1      n/a       0      4,154
 r12    syncache_shard  ECO, sign-off    +19.6     0           +5.4      n/a       0      4,202
 r12    syncache        sign-off         +27.8     0           +13.1     n/a       0      9,349
+r13    syncache_shard  finish (flow)    +113.6    0           +12.3     2         0      n/a
+r13    syncache        finish (flow)    +49.7     0           +19.6     426       0      n/a
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
@@ -61,6 +63,7 @@ The records are kept one file per run:
 - ``r10_closure.rst``
 - ``r11_late_change.rst``
 - ``r12_release_1_0_1.rst``
+- ``r13_scan_order_by_gate.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is

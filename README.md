@@ -33,6 +33,16 @@ another build writes. The figures below come from the whole `--record`
 runs of run r12, on a build whose files equal the release build's (GDS
 date records aside), and the release runs gave the same figures. `signoff/pending` is empty.
 
+Work toward release 1.1 (buffer and power recovery) has begun after
+release 1.0.1 and is not released: run r13 orders each scan chain by clock
+gate, which in the flow takes the shard from 4,245 hold buffers to 417 and
+the top from 9,437 to 3,211, but leaves flat hold at the top's input ports
+missed (-12.0 ps at FF) until the top's repair models the flat reference.
+On the current commit, `make signoff` therefore fails its flat timing
+check, and `make cells` fails the top's repair buffers (27,223 against
+20,000) and the global-route overflow (2 and 426 edges). The figures of
+the table below are those of release 1.0.1.
+
 The RTL is frozen from commit 5c56e9e; the late change is the patch
 `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
 so the pre-change design stays buildable from committed files.
