@@ -81,7 +81,10 @@ renewal register in chain 3 as before.
   at -12.0 ps (func, FF) and ``scan_in[10]`` to ``u_hash.out_descriptor``
   at -6.5 ps (shift, FF). Both are input ports of the top, whose budgets
   flat timing counts from a mean clock arrival that takes in the shards'
-  registers; the top alone meets them. The hold buffers that the routed
+  registers; the top alone meets them. In the flat report the input delay
+  counts from a flip-flop of ``u_shard2`` clocked at 439.7 ps at FF, and
+  ``output_valid`` is clocked at 509.3 ps, 70 ps later, which the top's
+  link hold pass (40 ps) does not cover. The hold buffers that the routed
   repair's 20 ps margin bought before covered this; the next change must
   model the flat reference in the top's repair rather than buy it back.
   ``make signoff`` fails its own checks until then.
