@@ -19,6 +19,8 @@ SYNTH_VERSION = $(shell gatesyn --version)
 
 PNR           = laypnr -no_init -no_splash -exit -threads $(THREADS)
 PNR_VERSION   = $(shell laypnr --version)
+# Settings that only laypnr has, sourced by each layout stage
+PNR_SETTINGS  = tools/pnr_settings.tcl
 
 # ---------------------------------------------------------------------------
 # Simulation
