@@ -44,7 +44,7 @@ endef
 json_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 # Environment of every tool run of one level
-level_env = DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SHARD_DIR=$(SHARD_DIR)
+level_env = DESIGN=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SHARD_DIR=$(SHARD_DIR) PNR_SETTINGS=$(PNR_SETTINGS)
 
 # Runs a command into a log, and shows the log's end if it fails
 logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1; }
@@ -56,7 +56,8 @@ logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed, see $(1)"; exit 1;
 # The top takes the shard with the late change
 SHARD_DIR        = $(BUILD_ROOT)/syncache_shard_eco
 SHARD_VIEWS      = $(SHARD_DIR)/views
-SHARD_VIEW_FILES = $(SHARD_VIEWS)/syncache_shard.lef $(VIEW_CORNERS:%=$(SHARD_VIEWS)/syncache_shard_%.lib)
+SHARD_VIEW_FILES = $(SHARD_VIEWS)/syncache_shard.lef $(VIEW_CORNERS:%=$(SHARD_VIEWS)/syncache_shard_%.lib) \
+                   $(VIEW_CORNERS:%=$(SHARD_VIEWS)/syncache_shard_%.clock)
 
 syncache_shard_JSON       = designs/syncache_shard.json
 syncache_shard_BLACKBOXES =
@@ -70,7 +71,7 @@ syncache_LAYOUTS          = $(SHARD_DIR)/syncache_shard.gds
 define level_rules
 $(1)_SOURCES = $$(call json_files,$$($(1)_JSON))
 $(1)_SDC     = constraints/$(1).sdc
-$(1)_FLOW    = flow/$(1).tcl $$(wildcard flow/common*.tcl)
+$(1)_FLOW    = flow/$(1).tcl $$(wildcard flow/common*.tcl) $(PNR_SETTINGS)
 
 $(BUILD_ROOT)/$(1)/stamps/synth: FORCE
 	$$(call content_stamp,$$($(1)_SOURCES) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$$(SYNTH_VERSION) $$($(1)_BLACKBOXES))
@@ -187,7 +188,7 @@ eco-bench: eco-rtl
 # the pre-change finish database with the patch gates from spares.
 ECO_BUILD     = $(BUILD_ROOT)/syncache_shard_eco
 ECO_SOURCES   = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(syncache_shard_SOURCES))
-ECO_ENV       = DESIGN=syncache_shard BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+ECO_ENV       = DESIGN=syncache_shard BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PNR_SETTINGS=$(PNR_SETTINGS)
 
 $(ECO_DIR)/rtl.done: FORCE
 	@$(MAKE) --no-print-directory eco-rtl > /dev/null

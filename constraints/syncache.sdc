@@ -61,11 +61,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 
-# Layout may ask for extra margin on the three links during one repair
-# pass (LINK_REPAIR_PS: setup, then hold, in ps), since flat timing reads
-# their port paths up to 45 ps worse than the top alone: flat, the mean
-# arrival takes in the shards' registers. Sign-off reads these budgets
-# without it.
+# Layout may ask for extra margin on the three links, and for hold on the
+# core scan inputs, during one repair pass (LINK_REPAIR_PS: setup, then
+# hold, in ps), since flat timing reads their port paths worse than the top
+# alone: flat, the mean arrival takes in the shards' registers, which the
+# tree clocks earlier than the top's own. Layout models that offset
+# (flow/route.tcl). Sign-off reads these budgets without it.
 set link_margin 0
 set link_hold_margin 0
 if {[info exists ::env(LINK_REPAIR_PS)]} {
@@ -106,6 +107,10 @@ set_input_delay  {*}$core_outside     -max 400 $scan_core_inputs
 set_input_delay  {*}$core_outside     -min 0   $scan_core_inputs
 set_output_delay {*}$core_outside     -max 400 $scan_core_outputs
 set_output_delay {*}$core_outside     -min 0   $scan_core_outputs
+# The core scan data inputs take the links' hold margin in layout's repair
+# pass (zero otherwise), as the link inputs do
+set_input_delay  {*}$core_outside     -min [expr {-$link_hold_margin}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                      scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set_input_delay  {*}$scan_apb_outside -max 400 [get_ports {scan_in[11]}]
 set_input_delay  {*}$scan_apb_outside -min 0   [get_ports {scan_in[11]}]
 set_output_delay {*}$scan_apb_outside -max 400 [get_ports {scan_out[11]}]

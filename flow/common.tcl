@@ -135,11 +135,26 @@ proc read_constraints {} {
 
 # Every stage after the floorplan starts from the database of the one
 # before it.
+# Settings of the place-and-route tool that OpenROAD lacks live with the
+# tool's other options; the build names their file in PNR_SETTINGS.
+proc apply_tool_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        source $::env(PNR_SETTINGS)
+    }
+}
+
 proc load_stage {stage} {
     global build_dir platform barred_cells signal_layers clock_layers
     read_db $build_dir/$stage.odb
+    apply_tool_settings
     read_constraints
     source $platform/setRC.tcl
+    # A level may price signal wires as its routes come out, in place of the
+    # platform's figure (signal_wire_rc: kohm and fF per um)
+    if {[info exists ::signal_wire_rc]} {
+        lassign $::signal_wire_rc resistance capacitance
+        set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    }
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     set_dont_use $barred_cells
     set_dont_use $::hold_cells
@@ -151,6 +166,88 @@ proc repair_hold {args} {
     set_dont_use $barred_cells
     repair_timing -hold {*}$args
     set_dont_use $hold_cells
+}
+
+# Offset in ps, at one corner, of the mean clock arrival at this level's
+# rising-edge registers of clk against that of the flat design, whose mean
+# also takes in the registers of each hardened block: their count and mean
+# arrival behind the block's clock pin come from the block's views, the
+# arrival at that pin from this level's tree. Arrivals are midway between
+# early and late, as the port budgets' mean takes them.
+proc flat_reference_offset {corner} {
+    global views_dir hard_blocks
+    set own_count 0
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell_name ni $hard_blocks && ![string match fakeram* $cell_name] && ![string match ICG* $cell_name]} {
+            incr own_count
+        }
+    }
+    set own_mean [mean_clock_arrival clk $corner]
+    set total [expr {$own_count * $own_mean}]
+    set count $own_count
+    foreach block_name $hard_blocks {
+        set clock_file [open $views_dir/${block_name}_$corner.clock]
+        set text [read $clock_file]
+        close $clock_file
+        if {![regexp -line {^registers (\d+)$} $text -> block_count]
+            || ![regexp -line {^mean_arrival ([-\d.]+)$} $text -> block_mean]} {
+            error "cannot read $views_dir/${block_name}_$corner.clock"
+        }
+        foreach inst [get_cells -quiet -filter "ref_name == $block_name" *] {
+            set pin [get_pins [get_full_name $inst]/clk]
+            with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+            if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+                error "no clock arrival at [get_full_name $pin]: $text"
+            }
+            set total [expr {$total + $block_count * (($early + $late) / 2.0 + $block_mean)}]
+            incr count $block_count
+        }
+    }
+    if {$count == $own_count} {
+        error "no hardened block found for the flat reference"
+    }
+    return [expr {$own_mean - $total / $count}]
+}
+
+# Pads the hold paths of input ports that still miss hold, with one delay
+# cell a round behind the port's buffer, in front of the failing loads
+# alone, where their setup slack keeps setup_reserve ps in hand. Returns
+# the number of cells inserted.
+proc repair_port_hold {port_patterns cell setup_reserve {rounds 6}} {
+    global hold_cells barred_cells
+    unset_dont_use $hold_cells
+    set_dont_use $barred_cells
+    set inserted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set round_inserted 0
+        foreach port [get_ports $port_patterns] {
+            set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+            if {[llength $loads] == 1} {
+                set buffer [get_cells -of_objects $loads]
+                set outputs [get_pins -of_objects $buffer -filter "direction == output"]
+                if {[llength $outputs] == 1 && [get_property [get_lib_cells -of_objects $buffer] is_buffer]} {
+                    set loads [get_pins -quiet -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+                }
+            }
+            set failing {}
+            foreach load $loads {
+                if {[get_property $load slack_min] < 0 && [get_property $load slack_max] > $setup_reserve} {
+                    lappend failing [get_full_name $load]
+                }
+            }
+            if {[llength $failing]} {
+                insert_buffer -buffer_cell $cell -load_pins $failing -buffer_name hold_port -net_name hold_port
+                incr round_inserted
+            }
+        }
+        incr inserted $round_inserted
+        if {$round_inserted == 0} {
+            break
+        }
+    }
+    set_dont_use $hold_cells
+    return $inserted
 }
 
 proc write_stage {stage} {

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set start_db $::env(ECO_START)
 set patch_file $::env(ECO_PATCH)
 read_db $start_db
+apply_tool_settings
 read_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -6,6 +6,7 @@ source [file dirname [info script]]/common.tcl
 
 read_verilog $build_dir/synth/$design.v
 link_design $design
+apply_tool_settings
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

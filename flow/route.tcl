@@ -97,14 +97,29 @@ puts [format "Routed: setup WNS %.1f ps (slow); hold WNS %.1f ps (fast), %.1f ps
 global_route -start_incremental
 repair_hold -hold_margin $routed_hold_margin -hold_missed_only
 
-# The links' port paths are repaired once more against budgets tightened by
-# link_repair_margin (setup and hold), then the true budgets are read again.
-if {[info exists link_repair_margin]} {
-    set ::env(LINK_REPAIR_PS) $link_repair_margin
+# Flat timing counts the top's port budgets from the mean clock arrival of
+# every register, the shards' included, where the top alone counts from its
+# own registers' mean. The links' port paths are repaired once more against
+# budgets moved by the offset between the two means at each corner (setup
+# at slow, hold at fast) and link_reference_guard, then the true budgets are
+# read again. Input paths that the repair could not pad at their end, where
+# other paths into the same gate need the time, are padded behind the port.
+if {[info exists link_reference_guard]} {
+    lassign $link_reference_guard setup_guard hold_guard
+    set setup_offset [flat_reference_offset slow]
+    set hold_offset  [flat_reference_offset fast]
+    set link_setup_margin [expr {max(0.0, $setup_offset) + $setup_guard}]
+    set link_hold_margin  [expr {max(0.0, $hold_offset) + $hold_guard}]
+    puts [format "Flat reference: the top's mean clock arrival lies %.1f ps (slow) and %.1f ps (fast) after the flat mean; link repair margins %.1f ps setup, %.1f ps hold" \
+        $setup_offset $hold_offset $link_setup_margin $link_hold_margin]
+    set ::env(LINK_REPAIR_PS) [list $link_setup_margin $link_hold_margin]
     read_constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -setup_margin 0
     repair_hold -hold_margin 0 -hold_missed_only
+    set padded [repair_port_hold $link_input_ports $port_hold_cell $port_hold_setup_reserve]
+    puts [format "Link repair: %d hold cells behind input ports; hold WNS %.1f ps (fast), setup WNS %.1f ps (slow) on the moved budgets" \
+        $padded [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
     unset ::env(LINK_REPAIR_PS)
     read_constraints
     set_propagated_clock [all_clocks]

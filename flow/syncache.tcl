@@ -127,6 +127,15 @@ set place_setup_margin   0
 # and the 5% derate on that latency took about 150 ps from every port path.
 # LVT buffers and trunks on M5 to M7 brought it to about 0.8 ns.
 set clock_wire_layer     M7
+
+# Signal wires are priced before global routing at the platform's 32 ohm
+# and 0.173 fF a micron, a mix near M2 and M3. The top's nets longer than
+# 100 um, whose repeaters that price sets, came out of routing in run r14's
+# first build 17% on M2, 6% on M3, 25% on M4, 13% on M5, 26% on M6 and 12%
+# on M7, which by the platform's layer values is 22.4 ohm and 0.175 fF a
+# micron. Priced at 32 ohm, placement buffered them for a resistance that
+# routing does not give (19,664 repair buffers at placement).
+set signal_wire_rc       {2.24e-02 1.755e-01}
 set clock_layers         {M5 M7}
 set cts_root_buffer      BUFx24_ASAP7_75t_L
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -162,7 +171,17 @@ set electrical_free_cases {scan_mode 0}
 set route_hold_margin       15
 set routed_hold_margin      20
 set routed_setup_margin     10
-set link_repair_margin      {50 40}
+# The link pass (flow/route.tcl) moves the links' budgets by the modelled
+# offset of the flat mean clock arrival, and by this guard (setup, hold in
+# ps): the flat reference is one register near the mean at both corners,
+# not the mean itself, and setup keeps the flat margin of release 1.0.
+set link_reference_guard    {20 10}
+# Inputs whose hold the link pass pads behind the port where needed: the
+# links' and the core scan inputs, whose flat reference moves alike
+set link_input_ports        {rx_valid rx_data[*] promo_ready synack_ready scan_in[0] scan_in[1] scan_in[2]
+                             scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}
+set port_hold_cell          HB1xp67_ASAP7_75t_R
+set port_hold_setup_reserve 40
 
 # ===========================================================================
 # Finishing

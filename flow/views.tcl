@@ -52,3 +52,26 @@ if {$view_stage eq "finish"} {
 file mkdir $views_dir
 write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+# ===========================================================================
+# Register clock arrival
+# ===========================================================================
+
+# Flat timing counts the top's port budgets from the mean clock arrival of
+# every register, this level's included. The top's routing reads this
+# level's register count and mean arrival behind its clock pin from here,
+# to model that reference (flow/route.tcl). Registers are counted as the
+# mean counts them: rising-edge flip-flops of the core clock, SRAMs and
+# clock gates aside.
+set clock_registers 0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeram* $cell_name] && ![string match ICG* $cell_name]} {
+        incr clock_registers
+    }
+}
+set clock_file [open $views_dir/${design}_$corner.clock w]
+puts $clock_file "# $design, $corner corner: rising-edge registers of clk and their mean clock arrival behind the clock pin (ps)"
+puts $clock_file "registers $clock_registers"
+puts $clock_file [format "mean_arrival %.3f" [mean_clock_arrival clk $corner]]
+close $clock_file
