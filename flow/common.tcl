@@ -160,6 +160,18 @@ proc load_stage {stage} {
     set_dont_use $::hold_cells
 }
 
+# Global routing's capacity: each signal layer keeps route_adjustment of
+# its tracks in reserve, or its own share in route_layer_adjustments.
+# Placement reads the same, since it judges congestion from global routes
+# and swells cells where demand would exceed this capacity.
+proc set_route_adjustments {} {
+    global signal_layers route_adjustment route_layer_adjustments
+    set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 proc repair_hold {args} {
     global hold_cells barred_cells
     unset_dont_use $hold_cells
@@ -306,6 +318,53 @@ proc restore_port_buffers {buffer_cell} {
         puts "Port buffers put back: [join $buffered {, }]"
     }
     return $buffered
+}
+
+# A zone's region fences its cells in and every other cell out, so a port
+# buffer made after the floorplan stays outside the zone even when the zone
+# lies between it and its pin: at the top, the egress ports' 1,024 buffers
+# stood in one column at the zone's west edge, and each egress register's
+# wire ran out of the zone to its buffer and back to its pin. Each buffer
+# of a port that zone_ports gives to a zone joins the zone; those that join
+# now are set beside their pins for legalization. Returns the number.
+proc hold_port_buffers_in_zones {} {
+    if {![info exists ::zone_ports]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set joined 0
+    dict for {zone patterns} $::zone_ports {
+        set region [$block findRegion ${zone}_zone]
+        if {$region eq "NULL"} {
+            error "no region ${zone}_zone for its ports"
+        }
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {![llength [lmap pattern $patterns {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+                continue
+            }
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+                continue
+            }
+            set inst [[lindex [$net getITerms] 0] getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} {
+                continue
+            }
+            $region addInst $inst
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set x [expr {max([$core xMin], min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $width))}]
+            set y [expr {max([$core yMin], min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $height))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr joined
+        }
+    }
+    puts "Port buffers held in their zones: $joined"
+    return $joined
 }
 
 # An output port that carries a constant is driven by a buffer from a tie

@@ -56,6 +56,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # margin narrowly, which took about 1,800 more cells by the end of routing.
 repair_hold -hold_margin $cts_hold_margin -hold_missed_only
 restore_port_buffers $port_buffer
+hold_port_buffers_in_zones
 detailed_placement
 optimize_mirroring
 

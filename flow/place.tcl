@@ -15,6 +15,11 @@ set reports $build_dir/reports
 # Global placement
 # ===========================================================================
 
+# Placement judges congestion from global routes with the capacity that
+# routing will have. Without it, it read the top's spine at 0.97 to 1.13 of
+# capacity and swelled few cells, and global routing then found 672 edges
+# over capacity there.
+set_route_adjustments
 global_placement -timing_driven {*}$place_options -density $place_density
 
 # Partial blockages only steer global placement. The legality check counts
@@ -258,6 +263,7 @@ puts "Scan chains: $chain_lengths"
 move_constant_port_drivers $port_buffer
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+hold_port_buffers_in_zones
 repair_slew
 
 # Each load of a tie cell gets its own tie, placed beside it.

@@ -29,10 +29,7 @@ proc route_in_detail {} {
 # Global route
 # ===========================================================================
 
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_route_adjustments
 
 file delete -force $reports/route_congestion.rpt
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -61,6 +58,7 @@ repair_design_all_modes $electrical_free_cases -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold -hold_margin $route_hold_margin -hold_missed_only
 restore_port_buffers $port_buffer
+hold_port_buffers_in_zones
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 global_connect

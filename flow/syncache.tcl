@@ -42,6 +42,11 @@ set keepout_pin_gap      2.0
 set zone_patterns {
     east {^u_(promo|synack)_egress\.(u_)?(output_|entry[01]_|read_pointer|write_pointer)}
 }
+# The buffers of the ports on the zone's edge join it too, beside their
+# pins (flow/common.tcl, hold_port_buffers_in_zones).
+set zone_ports {
+    east {promo_* synack_*}
+}
 
 # Taps
 set tap_distance         25
