@@ -63,27 +63,40 @@ proc check_edge {pattern edge} {
     }
 }
 
-# Nets that carry scan_mode through buffers. An AND gate with one of these
-# on its other input passes a chain while scan_mode is 1, as at the top's
-# chain ports.
+# Nets that carry scan_mode through buffers and pairs of inverters (repair
+# buffers some nets with inverter pairs). An AND gate with one of these on
+# its other input passes a chain while scan_mode is 1, as at the top's chain
+# ports; a net that carries it inverted passes nothing.
 set scan_mode_nets {}
+set scan_mode_reached {}
 set scan_mode_port [$block findBTerm scan_mode]
 if {$scan_mode_port ne "NULL" && [$scan_mode_port getNet] ne "NULL"} {
-    set pending [list [$scan_mode_port getNet]]
+    set pending [list [list [$scan_mode_port getNet] 0]]
     while {[llength $pending]} {
-        set net [lindex $pending end]
+        lassign [lindex $pending end] net inverted
         set pending [lrange $pending 0 end-1]
-        if {[dict exists $scan_mode_nets [$net getName]]} {
+        if {[dict exists $scan_mode_reached [$net getName],$inverted]} {
             continue
         }
-        dict set scan_mode_nets [$net getName] 1
+        dict set scan_mode_reached [$net getName],$inverted 1
+        if {!$inverted} {
+            dict set scan_mode_nets [$net getName] 1
+        }
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && ![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]]} {
-                set output [[$iterm getInst] findITerm Y]
-                if {[$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
+            if {![$iterm isInputSignal] || [$master isBlock]} {
+                continue
+            }
+            if {[regexp {^(BUF|HB)} [$master getName]]} {
+                set next $inverted
+            } elseif {[regexp {^INV} [$master getName]]} {
+                set next [expr {!$inverted}]
+            } else {
+                continue
+            }
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [list [$output getNet] $next]
             }
         }
     }
