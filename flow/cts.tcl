@@ -40,6 +40,41 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ===========================================================================
+# Hardened blocks' registers against this level's
+# ===========================================================================
+
+# The tree builder takes a block's clock pin as a sink with the insertion
+# delay of its timing view, and clocked the shards' registers about 22 ps
+# (slow) and 24 ps (fast) before the top's own at run r14's first build.
+# Flat timing's port budgets then count from a mean about 23 ps earlier than
+# the top's, which the link repair pays for with hold delay on the input
+# paths. Each round puts one delay buffer in front of every block's clock
+# pin while the flat mean at the fast corner stays more than
+# block_clock_offset_limit ps before this level's, and while the slow
+# corner's would not pass it: a buffer's delay there is about twice its
+# fast one, so the slow offset falls faster, and the round before gives
+# the step.
+if {[info exists block_clock_delay_cell]} {
+    set last_slow ""
+    for {set round 1} {$round <= 3} {incr round} {
+        set offset_fast [flat_reference_offset fast]
+        set offset_slow [flat_reference_offset slow]
+        puts [format "Block clock round %d: flat mean %.1f ps (slow) and %.1f ps (fast) before this level's" \
+            $round $offset_slow $offset_fast]
+        if {$offset_fast <= $block_clock_offset_limit || $offset_slow <= 0
+            || ($last_slow ne "" && 2 * $offset_slow - $last_slow < 0)} {
+            break
+        }
+        set last_slow $offset_slow
+        foreach inst [get_cells -filter "ref_name == [lindex $hard_blocks 0]" *] {
+            insert_buffer -buffer_cell $block_clock_delay_cell -load_pins [get_pins [get_full_name $inst]/clk] \
+                -buffer_name block_clock_delay -net_name block_clock_delay
+        }
+        estimate_parasitics -placement
+    }
+}
+
 report_clock_skew -corner slow -digits 1 > $reports/cts_skew.rpt
 report_clock_skew -corner fast -hold -digits 1 >> $reports/cts_skew.rpt
 set built_setup [worst_slack -max -corner slow]

@@ -150,6 +150,11 @@ set cts_max_slew         50
 set cts_max_skew         30
 set cts_setup_margin     20
 set cts_hold_margin      5
+# Delay in front of each shard's clock pin (flow/cts.tcl), while the flat
+# mean clock arrival at the fast corner lies more than this many ps before
+# the top's
+set block_clock_delay_cell   BUFx4_ASAP7_75t_L
+set block_clock_offset_limit 12
 
 # ===========================================================================
 # Routing
