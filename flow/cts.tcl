@@ -67,11 +67,40 @@ if {[info exists block_clock_delay_cell]} {
             break
         }
         set last_slow $offset_slow
+        set before [get_cells -quiet block_clock_delay*]
         foreach inst [get_cells -filter "ref_name == [lindex $hard_blocks 0]" *] {
             insert_buffer -buffer_cell $block_clock_delay_cell -load_pins [get_pins [get_full_name $inst]/clk] \
                 -buffer_name block_clock_delay -net_name block_clock_delay
         }
         estimate_parasitics -placement
+        # A round that takes the slow corner's flat mean past this level's
+        # is taken back: flat timing would then read the inputs' setup worse
+        # than the top alone does, which the link repair does not model.
+        set passed_slow [flat_reference_offset slow]
+        if {$passed_slow < 0} {
+            set removed 0
+            foreach buffer [get_cells block_clock_delay*] {
+                if {[lsearch -exact [lmap cell $before {get_full_name $cell}] [get_full_name $buffer]] >= 0} {
+                    continue
+                }
+                set inst [$block findInst [get_full_name $buffer]]
+                set input_net [[$inst findITerm A] getNet]
+                set output_net [[$inst findITerm Y] getNet]
+                foreach iterm [$output_net getITerms] {
+                    if {[$iterm getInst] ne $inst} {
+                        $iterm disconnect
+                        $iterm connect $input_net
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output_net
+                incr removed
+            }
+            estimate_parasitics -placement
+            puts [format "Block clock round %d taken back (%d buffers): the slow corner's flat mean would lie %.1f ps after this level's" \
+                $round $removed [expr {-$passed_slow}]]
+            break
+        }
     }
 }
 

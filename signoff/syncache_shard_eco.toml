@@ -15,8 +15,8 @@ gds   = "build/syncache_shard_eco/syncache_shard.gds"
 [frozen]
 start  = "build/syncache_shard/finish.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_decide_128"]
-reason = "the late change is a patch on the routed shard, so ports, pins, pin order, outline and the place of every start cell stay. The spare scan flop spare_decide_128 becomes the renewal register under its RTL name, in its place"
+except = ["spare_decide_136"]
+reason = "the late change is a patch on the routed shard, so ports, pins, pin order, outline and the place of every start cell stay. The spare scan flop nearest the renewal register's chain neighbour, spare_decide_136 in this placement, becomes the renewal register under its RTL name, in its place"
 
 # Modes
 [[mode]]
