@@ -13,7 +13,7 @@ shard partitions, each with ten SRAMs.
 The routed top (1,151.8 x 390.2 um) with its eight shards in two rows, the
 spine of merge buffers and stations between them, and the 50 x 50 um
 keep-out at the southeast corner. The picture is written by the finishing
-stage (`flow/picture.tcl`) and copied from the layout of run r12 (release 1.0.1).
+stage (`flow/picture.tcl`) and copied from the layout of run r14.
 
 ## Status
 
@@ -31,17 +31,46 @@ that held files of earlier builds, and `make signoff` did not run from an
 empty one; run r12 fixes that and every other read of a file that only
 another build writes. The figures below come from the whole `--record`
 runs of run r12, on a build whose files equal the release build's (GDS
-date records aside), and the release runs gave the same figures. `signoff/pending` is empty.
+date records aside), and the release runs gave the same figures. `signoff/pending` was empty at release 1.0.1.
 
-Work toward release 1.1 (buffer and power recovery) has begun after
-release 1.0.1 and is not released: run r13 orders each scan chain by clock
-gate, which in the flow takes the shard from 4,245 hold buffers to 417 and
-the top from 9,437 to 3,211, but leaves flat hold at the top's input ports
-missed (-12.0 ps at FF) until the top's repair models the flat reference.
-On the current commit, `make signoff` therefore fails its flat timing
-check, and `make cells` fails the top's repair buffers (27,223 against
-20,000) and the global-route overflow (2 and 426 edges). The figures of
-the table below are those of release 1.0.1.
+Work toward **release 1.1** (buffer and power recovery at both levels:
+the same function, RTL, outline, pins and targets with fewer cells spent
+on hold and repair) is not released. Runs r13 and r14 are its change sets
+(`runs/r13_scan_order_by_gate.rst`, `runs/r14_recovery.rst`). The build of
+run r14 gives **SIGNOFF PASS** at all three configurations in whole
+`--record` runs (commit fede5bf, built again into an empty folder at eight
+threads, gives the same DEF of all three, byte for byte), and flat
+timing, every own check and the shard's two extra DRC draws pass. It meets
+the hold and repair buffer targets and models flat timing's reference
+instead of buying it with margins, but it misses five of the recovery's
+targets, listed in `signoff/pending` with their best figures and limits:
+global routing ends 429 edges over capacity at the top and 1 in the shard,
+and setup stands below release 1.0's at the top (+12.2 against +40.9 ps),
+at the changed shard (+17.6 against +19.6 ps) and in flat timing (+9.1
+against +9.2 ps). The top's setup is also below release 1.0.1's +27.8 ps:
+its input paths now carry the hold delay that flat timing's earlier
+reference needs, where run r12 kept a 50 ps setup margin on them.
+
+| Figure | Release 1.0.1 (r12) | Run r14 | Recovery target |
+|---|---|---|---|
+| Hold buffers, shard | 4,245 | 586 | at most 2,000 |
+| Hold buffers, top | 9,437 | 2,344 | at most 5,000 |
+| Slew and timing repair buffers, top | 27,725 | 18,546 | at most 20,000 |
+| Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 429 | 0 / 0 (missed) |
+| Setup at SS, shard / changed shard / top (ps) | +65.7 / +19.6 / +27.8 | +101.5 / +17.6 / +12.2 | changed shard +19.6, top +40.9 (missed) |
+| Hold at FF, shard / changed shard / top (ps) | +7.1 / +5.4 / +13.1 | +10.5 / +10.3 / +2.2 | met |
+| Flat timing, setup / hold (ps) | +3.2 / +6.8 | +9.1 / +2.3 | +9.2 (missed) / met |
+| Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 592.76 | reported |
+| IR drop, shard / top (VDD) | 0.45% / 1.28% | 0.35% / 1.29% | 1% / 2% |
+| Port skew, shard / top (ps) | 11.6 / 23.0 | 11.1 / 26.7 | at most 50 |
+| Cell area, top alone (um2) | 9,349 | 8,099 | reported |
+| Placed cells, design, fill and macros aside | 339,948 | 295,429 | reported |
+| DRC | default draws clean | default draws clean at all three; shard draws 1 and 2 clean | clean on default and two draws a level |
+
+The run r14 figures come from its sign-off reports (`build/signoff/*/report.json`),
+`make cells` and the flat timing check; power is sign-off's workload
+figure at TT. The top's two extra DRC draws had not ended when this was
+written. The figures of the table below are those of release 1.0.1.
 
 The RTL is frozen from commit 5c56e9e; the late change is the patch
 `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
@@ -94,27 +123,44 @@ three configurations. Closed in run r11: the late change, with its review
 (findings L2-1 to L2-11 in the design review) and a bench phase or a run
 for each; `make eco-bench` passes all 12 runs on the changed RTL.
 
-Open:
+Open (the first five are in `signoff/pending`):
 
+- Global routing ends over its adjusted capacity: 429 edges at the top
+  (best 373), nearly all horizontal in the spine at the merge and the
+  egress, and 1 edge in the shard beside the wheel SRAM's pins. The router
+  stops once each such edge keeps free tracks beyond the reserve, and
+  detailed routing leaves no violation at either level. Run r14 section 8
+  lists the attempts.
+- Top setup at sign-off is +12.2 ps (release 1.0: +40.9, release 1.0.1:
+  +27.8), on input paths (`rx_valid` to the ingress head gate's enable,
+  `synack_ready` to the egress registers) that carry hold delay for flat
+  timing's earlier reference, which the top alone does not credit.
+- The changed shard's setup is +17.6 ps against release 1.0's +19.6 ps;
+  a 20 ps aim for the late change's routed repair reached +21.2 ps in the
+  flow but moved the top built on its views (run r14, section 8).
+- Flat setup is +9.1 ps against +9.2 ps, on the changed shard's
+  `forward_tag` to `back_tag` path inside `u_shard7`.
+- Top hold at sign-off is +2.2 ps (shift, FF), against +13.1 ps in release
+  1.0.1.
+- laypnr's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
+  no limit or sign-off check asks for them, and nothing guards the top's
+  nets into and over the shards against switching neighbours.
+- The flat reference is modelled from the shard's register count and mean
+  clock arrival in its views; the count there (7,179) is 10 below flat
+  timing's own (7,189 a shard), and the model read 2 to 6 ps more offset
+  than flat timing measured. The floorplan check's rule for `scan_mode`
+  through inverter pairs has no case of its own; scan shift's has one.
 - The spares' mix held only 64 of the patch's 558 gates: it was chosen for
   the plan's first form of the change, and the patch needs 128 tag-word
   selects and a compare in each way. The other 494 are new cells placed
   with every start cell locked, so the patch is not metal-only.
-- Shard setup fell from +65.7 to +19.6 ps and shard hold from +7.1 to
-  +5.4 ps with the patch.
-- Flat setup is met by 3.2 ps, on the `synack_data` output against its
-  port budget; it was +9.2 ps before the scan pins moved (run r11).
-- The top's link paths meet flat timing only through a repair pass with
-  budgets tightened by 50 ps (setup) and 40 ps (hold), because flat, the
-  port budgets count from a mean clock arrival that takes in the shards'
-  registers.
 - The shard's `req_` and `res_` pins interleave along the south edge
   rather than forming two halves; `doc/integration.rst` gives the pins as
   built. The shard's pins are frozen by the late change.
 - Three mutants survive that, by reasoning not proof, change nothing at the
   ports or registers (shard #102 and #108, top #12; run r10 lists them).
-- The top's slew repair leaves about 27,700 repair buffers beside 35,100
-  logic cells.
+- Release 1.1 is not built: `make release` has not run on the run r14
+  commits, and the top's two extra DRC draws are listed in run r14.
 
 ## Hand-off
 
