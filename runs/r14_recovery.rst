@@ -217,10 +217,11 @@ mode (+2.2 ps), and in func mode ``rx_data[297]`` to
 ``u_ingress.head_descriptor[266]`` (+5.8 ps). Every own check passes on
 build 8: scan shift at both levels (every chain, 0 wrong bits), reset in
 four-state simulation, floorplan and scan, targets, flat timing, and the
-bump model. The shard's DRC passed on its default draw and on draws 1 and
-2 (``--only drc --seed N``, 76 of 378 windows each); the changed shard and
-the top passed on their default draws. The top's draws 1 and 2 were
-running when this record was written.
+bump model. DRC passed on every draw judged: the shard and the changed
+shard on their default draws and on draws 1 and 2 (``--only drc --seed
+N``, 76 of 378 windows each), the top on its default draw and draws 1 and 2 (928
+of 4,640 windows each). CI (``.ci/run``) passed in a
+clean clone of 00dc648 with an empty HOME (32 minutes).
 
 10 Open
 =======

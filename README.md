@@ -40,7 +40,7 @@ on hold and repair) is not released. Runs r13 and r14 are its change sets
 run r14 gives **SIGNOFF PASS** at all three configurations in whole
 `--record` runs (commit fede5bf, built again into an empty folder at eight
 threads, gives the same DEF of all three, byte for byte), and flat
-timing, every own check and the shard's two extra DRC draws pass. It meets
+timing, every own check and two extra DRC draws at each configuration pass. It meets
 the hold and repair buffer targets and models flat timing's reference
 instead of buying it with margins, but it misses five of the recovery's
 targets, listed in `signoff/pending` with their best figures and limits:
@@ -65,12 +65,13 @@ reference needs, where run r12 kept a 50 ps setup margin on them.
 | Port skew, shard / top (ps) | 11.6 / 23.0 | 11.1 / 26.7 | at most 50 |
 | Cell area, top alone (um2) | 9,349 | 8,099 | reported |
 | Placed cells, design, fill and macros aside | 339,948 | 295,429 | reported |
-| DRC | default draws clean | default draws clean at all three; shard draws 1 and 2 clean | clean on default and two draws a level |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top | clean on default and two draws a level |
 
 The run r14 figures come from its sign-off reports (`build/signoff/*/report.json`),
 `make cells` and the flat timing check; power is sign-off's workload
-figure at TT. The top's two extra DRC draws had not ended when this was
-written. The figures of the table below are those of release 1.0.1.
+figure at TT. CI (`.ci/run`) passed in a clean clone of 00dc648 with an
+empty HOME (32 minutes). The figures of the table below are those of
+release 1.0.1.
 
 The RTL is frozen from commit 5c56e9e; the late change is the patch
 `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
@@ -160,7 +161,8 @@ Open (the first five are in `signoff/pending`):
 - Three mutants survive that, by reasoning not proof, change nothing at the
   ports or registers (shard #102 and #108, top #12; run r10 lists them).
 - Release 1.1 is not built: `make release` has not run on the run r14
-  commits, and the top's two extra DRC draws are listed in run r14.
+  commits. Whether `signoff run --release` counts the project's own rows of
+  `signoff/pending` as open was not tried.
 
 ## Hand-off
 
