@@ -62,37 +62,39 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 
 # Layout may ask for extra margin on the three links and the core scan
-# inputs during one repair pass (LINK_REPAIR_PS: setup, then hold, in ps),
-# since flat timing reads some of their port paths worse than the top alone:
-# flat, the mean arrival takes in the shards' registers, which the tree
-# clocks earlier than the top's own. An earlier reference takes time from
-# the outputs' setup and the inputs' hold, and gives as much to the inputs'
-# setup and the outputs' hold, so the setup margin moves the outputs alone
-# and the hold margin the inputs alone. Layout models the offset
+# inputs during one repair pass (LINK_REPAIR_PS: outputs' setup, inputs'
+# setup, inputs' hold, outputs' hold, in ps), since flat timing reads some of
+# their port paths worse than the top alone: flat, the mean arrival takes in
+# the shards' registers, which the tree may clock before or after the top's
+# own. An earlier reference takes time from the outputs' setup and the
+# inputs' hold, and gives as much to the inputs' setup and the outputs'
+# hold; a later one the reverse. Layout models the offset at each corner
 # (flow/route.tcl). Sign-off reads these budgets without it.
 set link_margin 0
+set link_input_margin 0
 set link_hold_margin 0
+set link_output_hold_margin 0
 if {[info exists ::env(LINK_REPAIR_PS)]} {
-    lassign $::env(LINK_REPAIR_PS) link_margin link_hold_margin
+    lassign $::env(LINK_REPAIR_PS) link_margin link_input_margin link_hold_margin link_output_hold_margin
 }
 
 # Parser link
-set_input_delay  {*}$core_outside -max 400 [get_ports {rx_valid rx_data[*]}]
+set_input_delay  {*}$core_outside -max [expr {400 + $link_input_margin}] [get_ports {rx_valid rx_data[*]}]
 set_input_delay  {*}$core_outside -min [expr {-$link_hold_margin}] [get_ports {rx_valid rx_data[*]}]
 set_output_delay {*}$core_outside -max [expr {400 + $link_margin}] [get_ports rx_ready]
-set_output_delay {*}$core_outside -min 0   [get_ports rx_ready]
+set_output_delay {*}$core_outside -min [expr {-$link_output_hold_margin}] [get_ports rx_ready]
 
 # Promotion link
-set_input_delay  {*}$core_outside -max 450 [get_ports promo_ready]
+set_input_delay  {*}$core_outside -max [expr {450 + $link_input_margin}] [get_ports promo_ready]
 set_input_delay  {*}$core_outside -min [expr {-$link_hold_margin}] [get_ports promo_ready]
 set_output_delay {*}$core_outside -max [expr {450 + $link_margin}] [get_ports {promo_valid promo_data[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {promo_valid promo_data[*]}]
+set_output_delay {*}$core_outside -min [expr {-$link_output_hold_margin}] [get_ports {promo_valid promo_data[*]}]
 
 # SYN-ACK link
-set_input_delay  {*}$core_outside -max 550 [get_ports synack_ready]
+set_input_delay  {*}$core_outside -max [expr {550 + $link_input_margin}] [get_ports synack_ready]
 set_input_delay  {*}$core_outside -min [expr {-$link_hold_margin}] [get_ports synack_ready]
 set_output_delay {*}$core_outside -max [expr {550 + $link_margin}] [get_ports {synack_valid synack_data[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {synack_valid synack_data[*]}]
+set_output_delay {*}$core_outside -min [expr {-$link_output_hold_margin}] [get_ports {synack_valid synack_data[*]}]
 
 # ===========================================================================
 # Scan ports

@@ -180,12 +180,25 @@ proc repair_hold {args} {
     set_dont_use $hold_cells
 }
 
+# A piecewise-linear table {x0 y0 x1 y1 ...} with rising x, read at x; the
+# end segments continue beyond the table.
+proc interpolate {table x} {
+    set points [llength $table]
+    for {set i 2} {$i < $points - 2 && $x > [lindex $table $i]} {incr i 2} {}
+    lassign [lrange $table [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+
 # Offset in ps, at one corner, of the mean clock arrival at this level's
 # rising-edge registers of clk against that of the flat design, whose mean
 # also takes in the registers of each hardened block: their count and mean
 # arrival behind the block's clock pin come from the block's views, the
 # arrival at that pin from this level's tree. Arrivals are midway between
-# early and late, as the port budgets' mean takes them.
+# early and late, as the port budgets' mean takes them. A block's mean
+# behind its pin is read at the clock transition that this level gives the
+# pin: with the ideal pin's mean alone, the model put the flat mean 8 ps
+# too early at the slow corner (run r14: modelled +2.8 ps, flat timing's own
+# means -5.2 ps).
 proc flat_reference_offset {corner} {
     global views_dir hard_blocks
     set own_count 0
@@ -203,7 +216,8 @@ proc flat_reference_offset {corner} {
         set text [read $clock_file]
         close $clock_file
         if {![regexp -line {^registers (\d+)$} $text -> block_count]
-            || ![regexp -line {^mean_arrival ([-\d.]+)$} $text -> block_mean]} {
+            || ![regexp -line {^mean_arrival_at_transition ([-\d. ]+)$} $text -> block_means]
+            || [llength $block_means] < 4 || [llength $block_means] % 2} {
             error "cannot read $views_dir/${block_name}_$corner.clock"
         }
         foreach inst [get_cells -quiet -filter "ref_name == $block_name" *] {
@@ -212,6 +226,11 @@ proc flat_reference_offset {corner} {
             if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
                 error "no clock arrival at [get_full_name $pin]: $text"
             }
+            with_output_to_variable text {report_slews -corner $corner $pin}
+            if {![regexp {\^ ([-\d.]+):([-\d.]+)} $text -> slew_early slew_late]} {
+                error "no clock transition at [get_full_name $pin]: $text"
+            }
+            set block_mean [interpolate $block_means [expr {($slew_early + $slew_late) / 2.0}]]
             set total [expr {$total + $block_count * (($early + $late) / 2.0 + $block_mean)}]
             incr count $block_count
         }

@@ -52,9 +52,11 @@ estimate_parasitics -placement
 # paths. Each round puts one delay buffer in front of every block's clock
 # pin while the flat mean at the fast corner stays more than
 # block_clock_offset_limit ps before this level's, and while the slow
-# corner's would not pass it: a buffer's delay there is about twice its
-# fast one, so the slow offset falls faster, and the round before gives
-# the step.
+# corner's would not lie more than that limit after it: a buffer's delay
+# there is about twice its fast one, so the slow offset falls faster, and
+# the round before gives the step. A slow flat mean after this level's
+# takes from the inputs' setup in flat timing, which the link repair
+# (flow/route.tcl) models as it models the inputs' hold.
 if {[info exists block_clock_delay_cell]} {
     set last_slow ""
     for {set round 1} {$round <= 3} {incr round} {
@@ -62,8 +64,8 @@ if {[info exists block_clock_delay_cell]} {
         set offset_slow [flat_reference_offset slow]
         puts [format "Block clock round %d: flat mean %.1f ps (slow) and %.1f ps (fast) before this level's" \
             $round $offset_slow $offset_fast]
-        if {$offset_fast <= $block_clock_offset_limit || $offset_slow <= 0
-            || ($last_slow ne "" && 2 * $offset_slow - $last_slow < 0)} {
+        if {$offset_fast <= $block_clock_offset_limit || $offset_slow <= -$block_clock_offset_limit
+            || ($last_slow ne "" && 2 * $offset_slow - $last_slow < -$block_clock_offset_limit)} {
             break
         }
         set last_slow $offset_slow
@@ -73,11 +75,10 @@ if {[info exists block_clock_delay_cell]} {
                 -buffer_name block_clock_delay -net_name block_clock_delay
         }
         estimate_parasitics -placement
-        # A round that takes the slow corner's flat mean past this level's
-        # is taken back: flat timing would then read the inputs' setup worse
-        # than the top alone does, which the link repair does not model.
+        # A round that takes the slow corner's flat mean more than the limit
+        # past this level's is taken back.
         set passed_slow [flat_reference_offset slow]
-        if {$passed_slow < 0} {
+        if {$passed_slow < -$block_clock_offset_limit} {
             set removed 0
             foreach buffer [get_cells block_clock_delay*] {
                 if {[lsearch -exact [lmap cell $before {get_full_name $cell}] [get_full_name $buffer]] >= 0} {

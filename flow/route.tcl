@@ -100,17 +100,23 @@ repair_hold -hold_margin $routed_hold_margin -hold_missed_only
 # own registers' mean. The links' port paths are repaired once more against
 # budgets moved by the offset between the two means at each corner (setup
 # at slow, hold at fast) and link_reference_guard, then the true budgets are
-# read again. Input paths that the repair could not pad at their end, where
-# other paths into the same gate need the time, are padded behind the port.
+# read again. Each side that a later flat reference takes from moves too:
+# the inputs' setup keeps the setup guard over the top alone as well, since
+# the flat reference is one register near the mean at every corner. The
+# outputs' hold has the routed hold margin already. Input paths that the
+# repair could not pad at their end, where other paths into the same gate
+# need the time, are padded behind the port.
 if {[info exists link_reference_guard]} {
     lassign $link_reference_guard setup_guard hold_guard
     set setup_offset [flat_reference_offset slow]
     set hold_offset  [flat_reference_offset fast]
-    set link_setup_margin [expr {max(0.0, $setup_offset) + $setup_guard}]
-    set link_hold_margin  [expr {max(0.0, $hold_offset) + $hold_guard}]
-    puts [format "Flat reference: the top's mean clock arrival lies %.1f ps (slow) and %.1f ps (fast) after the flat mean; link repair margins %.1f ps setup, %.1f ps hold" \
-        $setup_offset $hold_offset $link_setup_margin $link_hold_margin]
-    set ::env(LINK_REPAIR_PS) [list $link_setup_margin $link_hold_margin]
+    set link_setup_margin        [expr {max(0.0, $setup_offset) + $setup_guard}]
+    set link_input_setup_margin  [expr {max(0.0, -$setup_offset) + $setup_guard}]
+    set link_hold_margin         [expr {max(0.0, $hold_offset) + $hold_guard}]
+    set link_output_hold_margin  [expr {max(0.0, -$hold_offset)}]
+    puts [format "Flat reference: the top's mean clock arrival lies %.1f ps (slow) and %.1f ps (fast) after the flat mean; link repair margins %.1f ps setup (outputs), %.1f ps setup (inputs), %.1f ps hold (inputs), %.1f ps hold (outputs)" \
+        $setup_offset $hold_offset $link_setup_margin $link_input_setup_margin $link_hold_margin $link_output_hold_margin]
+    set ::env(LINK_REPAIR_PS) [list $link_setup_margin $link_input_setup_margin $link_hold_margin $link_output_hold_margin]
     read_constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -setup_margin 0

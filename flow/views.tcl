@@ -71,7 +71,20 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     }
 }
 set clock_file [open $views_dir/${design}_$corner.clock w]
-puts $clock_file "# $design, $corner corner: rising-edge registers of clk and their mean clock arrival behind the clock pin (ps)"
+puts $clock_file "# $design, $corner corner: rising-edge registers of clk and their mean clock arrival behind the clock pin (ps), at an ideal clock pin and then by the clock pin's transition (ps)"
 puts $clock_file "registers $clock_registers"
 puts $clock_file [format "mean_arrival %.3f" [mean_clock_arrival clk $corner]]
+# The level above drives the clock pin with the transition of its own tree,
+# which this level's first clock buffers turn into delay: at the slow corner
+# the mean arrival of run r14's shard grew by a third of a ps for each ps of
+# transition, and by a sixth at the fast corner. The mean is written for a
+# range of transitions at the clock pin, and the level above interpolates at
+# the transition that it sees there.
+set slew_means {}
+foreach transition {0 10 20 30 40 60 80} {
+    set_input_transition $transition [get_ports clk]
+    lappend slew_means $transition [format %.3f [mean_clock_arrival clk $corner]]
+}
+set_input_transition 0 [get_ports clk]
+puts $clock_file "mean_arrival_at_transition $slew_means"
 close $clock_file
