@@ -180,6 +180,41 @@ proc repair_hold {args} {
     set_dont_use $hold_cells
 }
 
+# Clock gates whose enable misses setup by the margin take fast_clock_gate,
+# where a level names one. The tree builder sizes each gate for its branch
+# and took the dual-clock and regular-threshold gates too, whose enable
+# setup at the slow corner is up to 66 ps longer than that of an LVT ICGx4
+# or ICGx5; timing repair leaves clock cells alone, so the enable paths of
+# the top's ingress gates could not be repaired (run r15's first build:
+# ICGx6p67DC_ASAP7_75t_R, setup 116.7 ps, slack +6.9 ps). Returns the
+# number of gates changed.
+proc speed_clock_gates {margin} {
+    if {![info exists ::fast_clock_gate]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::fast_clock_gate]
+    if {$master eq "NULL"} {
+        error "no cell $::fast_clock_gate"
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![string match ICG* $name] || $name eq $::fast_clock_gate} {
+            continue
+        }
+        set enable [get_pins [$inst getName]/ENA]
+        if {[get_property $enable slack_max] < $margin} {
+            lappend changed "[$inst getName] ($name)"
+            $inst swapMaster $master
+        }
+    }
+    if {[llength $changed]} {
+        puts "Clock gates to $::fast_clock_gate: [join $changed {, }]"
+    }
+    return [llength $changed]
+}
+
 # A piecewise-linear table {x0 y0 x1 y1 ...} with rising x, read at x; the
 # end segments continue beyond the table.
 proc interpolate {table x} {

@@ -116,6 +116,7 @@ puts [format "Tree built: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $bu
 # ===========================================================================
 
 repair_slew
+speed_clock_gates $cts_setup_margin
 repair_timing -setup -setup_margin $cts_setup_margin
 # Without -hold_missed_only the repair also pads every end that meets the
 # margin narrowly, which took about 1,800 more cells by the end of routing.

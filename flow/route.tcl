@@ -55,6 +55,7 @@ puts [format "Global route: %d edges over capacity; setup WNS %.1f ps, TNS %.1f 
 # detailed routes adds to the global routes' estimate.
 global_route -start_incremental
 repair_design_all_modes $electrical_free_cases -slew_margin $route_slew_margin
+speed_clock_gates $route_setup_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold -hold_margin $route_hold_margin -hold_missed_only
 restore_port_buffers $port_buffer

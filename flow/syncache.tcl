@@ -152,9 +152,13 @@ set cts_setup_margin     20
 set cts_hold_margin      5
 # Delay in front of each shard's clock pin (flow/cts.tcl), while the flat
 # mean clock arrival at the fast corner lies more than this many ps before
-# the top's
+# the top's, and the slow corner's not more than this many ps after it
 set block_clock_delay_cell   BUFx4_ASAP7_75t_L
 set block_clock_offset_limit 12
+# Clock gates whose enable setup is short take this cell (flow/common.tcl,
+# speed_clock_gates): the shortest enable setup of the LVT gates, with the
+# drive of the largest gate that is not dual-clock
+set fast_clock_gate          ICGx5_ASAP7_75t_L
 
 # ===========================================================================
 # Routing
@@ -175,12 +179,17 @@ set block_clock_offset_limit 12
 set route_adjustment        0.25
 set route_layer_adjustments {M5 0.15 M6 0.15}
 set route_knot_rounds       3
-set route_setup_margin      10
+# Setup is repaired to 50 ps on global routes and on extracted wires, so
+# that sign-off keeps release 1.0's +40.9 ps: it read the worst path, an
+# input into a clock gate's enable, about 5 ps below the flow's own figure,
+# and the flow's 10 ps aim left +12.2 ps (run r14). Only about 80 ends lie
+# below 50 ps there, all on the links.
+set route_setup_margin      50
 set route_slew_margin       20
 set electrical_free_cases {scan_mode 0}
 set route_hold_margin       15
 set routed_hold_margin      20
-set routed_setup_margin     10
+set routed_setup_margin     50
 # The link pass (flow/route.tcl) moves the links' budgets by the modelled
 # offset of the flat mean clock arrival, and by this guard (setup, hold in
 # ps): the flat reference is one register near the mean at both corners,
