@@ -152,8 +152,12 @@ set routed_hold_margin      12
 # Late change
 # ===========================================================================
 
-set eco_repair_rounds 2
-set eco_setup_margin  10
+# The routed repair of the late change aims at 20 ps of setup: sign-off read
+# the changed shard 5 to 10 ps better than the repair's last figure, and its
+# target is release 1.0's +19.6 ps. At 10 ps the repair stopped at +12.0 ps
+# and sign-off read +17.6 ps (run r14).
+set eco_repair_rounds 3
+set eco_setup_margin  20
 set eco_hold_margin   5
 
 # ===========================================================================
