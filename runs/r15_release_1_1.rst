@@ -1,0 +1,162 @@
+.. ===========================================================================
+.. r15_release_1_1.rst : setup recovery and release 1.1
+.. ===========================================================================
+
+============================================
+r15 Setup recovery and release 1.1
+============================================
+
+The third change set toward release 1.1 (buffer and power recovery at both
+levels, same function, RTL, outline, pins and targets), and the release.
+Run r14 met the hold and repair buffer targets but left setup below
+release 1.0's at the top (+12.2 against +40.9 ps), at the changed shard
+(+17.6 against +19.6 ps) and in flat timing (+9.1 against +9.2 ps), and
+global routing over capacity at both levels.
+
+The changes were judged on a whole build of both levels at eight threads
+(the evaluation build), by the stage logs, ``make cells``, the flat timing
+check, a whole sign-off run of the changed shard and a timing-only
+sign-off run of the top (``--only timing``). The shard before the late
+change is byte for byte run r14's, since no change touches it. The
+release run (section 7) then built and judged the release commit from
+a clean clone.
+
+1 The flat reference, read at the clock pin's transition
+========================================================
+
+Cause. Flat timing counts the top's port budgets from the mean clock
+arrival of every register, the shards' included; the top's routing models
+that mean from each shard's views (register count, mean arrival behind
+the clock pin) and its own tree (run r14, section 2). A probe on run r14's
+finished design (a scratch script, not in the repository, that loads the
+design as the flat timing check does and averages the registers' clock
+arrivals as the port budgets' mean does) put the
+flat mean 5.2 ps after the top's at SS and 9.9 ps before it at FF; the
+model had said 2.8 ps and 11.7 ps before. The shard's mean in its views is
+taken at an ideal clock pin, while the top's tree gives each shard pin a
+rising edge of about 36 ps at SS and 19 ps at FF, and the shard's mean
+grows by a third of a ps for each ps of edge at SS (a sixth at FF).
+
+Fix. ``flow/views.tcl`` writes the shard's mean for clock-pin transitions
+of 0 to 80 ps (``mean_arrival_at_transition`` in ``views/*.clock``), and
+``flat_reference_offset`` (``flow/common.tcl``) reads it at the transition
+that the top's tree gives each shard pin. Applied by hand to run r14's
+design (the shard's means at the measured pin transitions, weighted by
+register count), the correction gives about -6.9 ps (SS) and +8.4 ps (FF),
+within 2 ps of the probe.
+
+Figures. On the evaluation build's finished design the same probe puts the
+flat mean 5.9 ps (SS) and 17.7 ps (FF) before the top's; the model gave
+4.0 and 16.5 ps at routing.
+
+2 A later flat reference in the link pass
+=========================================
+
+Cause. With the corrected model, the slow corner's flat mean can lie after
+the top's. That takes time from the inputs' setup and the outputs' hold in
+flat timing, which the link pass (``flow/route.tcl``) did not model: it
+moved only the outputs' setup and the inputs' hold. Run r14's flat setup
+was limited at ``rx_valid`` into the ingress head gate (+9.1 ps flat
+against +16.8 ps for the top alone).
+
+Fix. The link pass now moves all four sides by the modelled offset at
+their corner (``LINK_REPAIR_PS`` has four values in
+``constraints/syncache.sdc``), and the inputs' setup keeps the setup
+guard of 20 ps. The shard clock delay rounds (``flow/cts.tcl``) may leave
+the slow corner's flat mean up to the offset limit (12 ps) after the
+top's instead of stopping at zero. In the evaluation build the one round
+would have put it 18.2 ps after the top's and was taken back, so the
+shards' clock pins have no delay buffer.
+
+3 Clock gates with slow enables
+===============================
+
+Cause. With the repair aiming at 50 ps (section 4) a first evaluation
+build still ended at +6.9 ps of top flow setup, on ``rx_valid`` into
+``u_ingress.u_head_gate.u_icg/ENA``. The tree builder sizes each clock
+gate for its branch and had made that gate ICGx6p67DC_ASAP7_75t_R, whose
+enable setup at SS is 116.7 ps on that path, against 50.7 ps for run r14's
+ICGx4_ASAP7_75t_L. Timing repair leaves clock cells alone, so no repair
+could mend the path.
+
+Fix. ``speed_clock_gates`` (``flow/common.tcl``) gives every clock gate
+whose enable misses the stage's setup margin the level's
+``fast_clock_gate``, ICGx5_ASAP7_75t_L at the top, the shortest enable
+setup among the LVT gates (103 ps at the slowest table point, against up to
+207 ps for the RVT dual-clock gates). It runs after the tree and on global
+routes. In the evaluation build it changed the head gate alone.
+
+Figures (first evaluation build -> evaluation build): top flow setup at
+finish +6.9 -> +28.7 ps; routed setup before the hold repair +4.1 ->
++42.2 ps.
+
+4 A 50 ps setup aim at the top
+==============================
+
+Cause. The top's repairs on global routes and on extracted wires aimed at
+10 ps of setup; the flow ended at +16.8 ps and sign-off read +12.2 ps (run
+r14). About 80 ends lay below 50 ps, all on the links.
+
+Fix. Both repairs aim at 50 ps (``route_setup_margin``,
+``routed_setup_margin``). The hold repair after routing, which pads to
+20 ps, then took the worst end from +42.2 to +28.7 ps in the flow.
+
+5 The late change's 20 ps aim
+=============================
+
+Cause. The late change's routed repair aimed at 10 ps and stopped at
++12.0 ps; sign-off read the changed shard at +17.6 ps (run r14), below
+release 1.0's +19.6 ps.
+
+Fix. The repair aims at 20 ps in up to three rounds
+(``eco_setup_margin``, ``eco_repair_rounds``). The second round reaches
++21.2 ps. ``[frozen]`` passes with the same spare, ``spare_decide_136``.
+
+6 Figures of the evaluation build
+=================================
+
+Run r14's figures are those of its whole ``--record`` runs and its build
+8; the evaluation build's come from the runs named in the opening
+paragraph. The top's sign-off setup and hold here are from a timing-only
+run; section 7 gives the release run's whole runs.
+
+==================================================  ===============  ==================
+Figure                                              Run r14          Evaluation build
+==================================================  ===============  ==================
+Hold buffers, shard (changed) / top                 586 / 2,344      586 / 2,770
+Slew and timing repair buffers, top                 18,546           18,207
+Global-route overflow, shard / top (edges)          1 / 429          1 / 437
+Changed shard setup / hold at sign-off (ps)         +17.6 / +10.3    +26.1 / +10.1
+Top setup / hold at sign-off (ps)                   +12.2 / +2.2     +18.8 / +12.0
+Top flow setup at finish, SS (ps)                   +16.8            +28.7
+Flat timing setup at SS (ps)                        +9.1             +16.4
+Flat timing hold at FF, func / shift (ps)           +9.9 / +2.3      +2.7 / +2.7
+Modelled flat offset at routing, SS / FF (ps)       +2.7 / +11.7     +4.0 / +16.5
+Changed shard power (mW)                            71.89            71.89
+==================================================  ===============  ==================
+
+The top's worst setup path at sign-off is now ``rx_data[16]`` to
+``u_ingress.head_descriptor[17]`` (+18.8 ps). Its input buffer is a hold
+delay cell (HB1xp67_ASAP7_75t_R) that the hold repair made of the port
+buffer, driving 12.2 fF with a 286 ps edge; sign-off reads the path about
+22 ps below the flow. The flow's worst is ``synack_ready`` into
+``u_synack_egress.output_valid`` (+28.7 ps).
+
+7 Release run
+=============
+
+Written when the release run has ended.
+
+8 Open
+======
+
+- Global routing is still over capacity at both levels
+  (``signoff/pending``).
+- Top setup at sign-off stays below release 1.0's (+18.8 against
+  +40.9 ps), after three change sets (run r14's clock delay, run r14's wire
+  and zone changes, this run's model, fast gates and 50 ps aim): the link
+  inputs carry the hold delay that flat timing's earlier reference at FF
+  needs, and sign-off reads the padded port paths below the flow.
+- Flat hold is +2.7 ps at FF in both modes, the narrowest of the hold
+  figures.
+- The crosstalk cures stay off at the top (run r14, section 1).
