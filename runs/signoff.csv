@@ -3,19 +3,19 @@ syncache,bench_latency_cycles,14
 syncache,bench_rx_per_kcycle,1000
 syncache,bench_window_end_ns,7243
 syncache,bench_window_start_ns,3243
-syncache,cell_area_um2,8099.29
+syncache,cell_area_um2,8374.42
 syncache,core_area_um2,442719
 syncache,die_area_um2,449362
 syncache,excepted_endpoints,1482
 syncache,exceptions,20
-syncache,hold_slack_ns,0.00221
+syncache,hold_slack_ns,0.011964
 syncache,max_delays_ns,1
 syncache,period_ns,1
-syncache,power_mw,592.76
-syncache,setup_slack_ns,0.012183
+syncache,power_mw,593.242
+syncache,setup_slack_ns,0.018761
 syncache,synth_cells,35439
 syncache,timed_endpoints,52267
-syncache,wire_length_um,1.96059e+06
+syncache,wire_length_um,1.95407e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243
@@ -36,15 +36,15 @@ syncache_shard_eco,bench_latency_cycles,14
 syncache_shard_eco,bench_rx_per_kcycle,1000
 syncache_shard_eco,bench_window_end_ns,7243
 syncache_shard_eco,bench_window_start_ns,3243
-syncache_shard_eco,cell_area_um2,4043.24
+syncache_shard_eco,cell_area_um2,4043.28
 syncache_shard_eco,core_area_um2,34105.1
 syncache_shard_eco,die_area_um2,34955.8
 syncache_shard_eco,excepted_endpoints,0
 syncache_shard_eco,exceptions,2
-syncache_shard_eco,hold_slack_ns,0.01028
+syncache_shard_eco,hold_slack_ns,0.010057
 syncache_shard_eco,period_ns,1
-syncache_shard_eco,power_mw,71.8924
-syncache_shard_eco,setup_slack_ns,0.017584
+syncache_shard_eco,power_mw,71.8925
+syncache_shard_eco,setup_slack_ns,0.026062
 syncache_shard_eco,synth_cells,17529
 syncache_shard_eco,timed_endpoints,32234
-syncache_shard_eco,wire_length_um,324214
+syncache_shard_eco,wire_length_um,324199
