@@ -8,20 +8,31 @@
 set -u
 build_root=${BUILD_ROOT:-build}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+# The top is built on the changed shard
+export SHARD_DIR=${SHARD_DIR:-$build_root/syncache_shard_eco}
 cases=$(dirname "$0")
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
 passed=0
 failed=0
-for edit in "$cases"/*.sed; do
-    name=$(basename "$edit" .sed)
+for edit in "$cases"/*.sed "$cases"/*.pl; do
+    name=$(basename "$edit")
+    name=${name%.*}
     case $name in
         shard_*) design=syncache_shard ;;
         top_*)   design=syncache ;;
     esac
 
-    sed -f "$edit" "$build_root/$design/place.def" > "$scratch/$name.def"
+    case $edit in
+        *.sed) sed -f "$edit" "$build_root/$design/place.def" > "$scratch/$name.def" ;;
+        *.pl)  perl -0777 -p "$edit" "$build_root/$design/place.def" > "$scratch/$name.def" ;;
+    esac
+    if [ $? -ne 0 ]; then
+        echo "$name: the edit did not run"
+        failed=$((failed + 1))
+        continue
+    fi
     if cmp -s "$scratch/$name.def" "$build_root/$design/place.def"; then
         echo "$name: the edit changed nothing"
         failed=$((failed + 1))
@@ -32,9 +43,13 @@ for edit in "$cases"/*.sed; do
         openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$scratch/$name.log" 2>&1; then
         echo "$name: the check passed a broken layout"
         failed=$((failed + 1))
-    else
+    elif grep -q '^FAIL' "$scratch/$name.log"; then
         echo "$name: caught, $(grep -m1 '^FAIL' "$scratch/$name.log")"
         passed=$((passed + 1))
+    else
+        # A crash or an error is no catch
+        echo "$name: the check ended without a FAIL line: $(tail -n 1 "$scratch/$name.log")"
+        failed=$((failed + 1))
     fi
 done
 
