@@ -17,6 +17,7 @@ trap 'rm -rf "$scratch"' EXIT
 passed=0
 failed=0
 for edit in "$cases"/*.sed "$cases"/*.pl; do
+    [ -e "$edit" ] || continue
     name=$(basename "$edit")
     name=${name%.*}
     case $name in
@@ -54,4 +55,8 @@ for edit in "$cases"/*.sed "$cases"/*.pl; do
 done
 
 echo "$passed passed, $failed failed"
+if [ $((passed + failed)) -eq 0 ]; then
+    echo "no case ran"
+    exit 1
+fi
 [ "$failed" -eq 0 ]

@@ -30,6 +30,7 @@ done
 
 # Broken netlists
 for edit in "$cases"/*.sed "$cases"/*.pl; do
+    [ -e "$edit" ] || continue
     name=$(basename "$edit")
     name=${name%.*}
     case $name in
@@ -61,11 +62,19 @@ for edit in "$cases"/*.sed "$cases"/*.pl; do
         --work "$scratch/$name" > "$scratch/$name.log" 2>&1; then
         echo "$name: the check passed a broken netlist"
         failed=$((failed + 1))
-    else
+    elif grep -q '^FAIL' "$scratch/$name.log"; then
         echo "$name: caught, $(grep -m1 '^FAIL' "$scratch/$name.log")"
         passed=$((passed + 1))
+    else
+        # A crash or an error is no catch
+        echo "$name: the check ended without a FAIL line: $(tail -n 1 "$scratch/$name.log")"
+        failed=$((failed + 1))
     fi
 done
 
 echo "$passed passed, $failed failed"
+if [ $((passed + failed)) -eq 0 ]; then
+    echo "no case ran"
+    exit 1
+fi
 [ "$failed" -eq 0 ]
