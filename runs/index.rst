@@ -42,6 +42,9 @@ r13    syncache        finish (flow)    +49.7     0           +19.6     426     
 r14    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
 r14    syncache_shard  ECO, sign-off    +17.6     0           +10.3     n/a       0      4,043
 r14    syncache        sign-off         +12.2     0           +2.2      429 edges 0      8,099
+r15    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
+r15    syncache_shard  ECO, sign-off    +26.1     0           +10.1     n/a       0      4,043
+r15    syncache        sign-off         +18.8     0           +12.0     437 edges 0      8,374
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
@@ -68,6 +71,7 @@ The records are kept one file per run:
 - ``r12_release_1_0_1.rst``
 - ``r13_scan_order_by_gate.rst``
 - ``r14_recovery.rst``
+- ``r15_release_1_1.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is
