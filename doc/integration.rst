@@ -17,10 +17,10 @@ bumps over its whole area. Ports, formats, functions and registers are given
 in the Asyut-SYNC interface, and floorplan and clocking in the Asyut-SYNC
 specification. This document gives what the chip needs beyond them.
 
-Everything delivered is the build of release 1.0.1 (run r12): the shard
+Everything delivered is the build of release 1.1 (run r15): the shard
 with the late change (section 7), made as an ECO on the routed database of
 the frozen shard, and the top laid out on that shard's views. Figures marked
-r12 come from that build's final files or from its sign-off runs, which
+r15 come from that build's final files or from its sign-off runs, which
 section 1.1 summarizes.
 
 1.1 Results of the delivered build
@@ -28,34 +28,35 @@ section 1.1 summarizes.
 
 The sign-off runs of the delivered build give the figures below: the
 changed shard by ``signoff run signoff/syncache_shard_eco.toml`` and the top
-by ``signoff run signoff/syncache.toml``, whole runs with ``--record``, and
-flat timing of the top with its eight shards by ``make check-flat_timing``,
-all on one build at 8 threads whose flow inputs are those of release 1.0.1
-(run r12). The release runs of release 1.0.1 (commit 774298d, ``make
-release`` from a clean clone into an empty build folder) gave the same
-figures on a build whose files equal that one's. Setup is at SS and hold
-at FF, both in mode ``func`` unless marked.
+by ``signoff run signoff/syncache.toml``, both with ``--release``, and
+flat timing of the top with its eight shards by the flat timing check of
+``make signoff``, all in the release runs of run r15 (``make release`` at
+8 threads from a clean clone into an empty build folder; the run record
+gives the commits). Setup is at SS and hold at FF, both in mode ``func``
+unless marked.
 
 ==================================  ==================  ==================
-Figure (r12)                        Changed shard       Top
+Figure (r15)                        Changed shard       Top
 ==================================  ==================  ==================
 Verdict                             SIGNOFF PASS        SIGNOFF PASS
-Setup WNS (ps)                      +19.6               +27.8
-Hold WNS (ps)                       +5.4                +13.1
-Flat timing, setup and hold (ps)    n/a                 +3.2 and +6.8
-Static IR drop, VDD / VSS           0.45% / 0.46% (1%)  1.28% / 1.10% (2%)
-Power, TT, workload (mW)            71.77               592.68, shards
+Setup WNS (ps)                      +26.1               +18.8
+Hold WNS (ps)                       +10.1               +12.0
+Flat timing, setup and hold (ps)    n/a                 +16.4 and +2.7
+Static IR drop, VDD / VSS           0.35% / 0.32% (1%)  1.29% / 1.10% (2%)
+Power, TT, workload (mW)            71.89               593.24, shards
                                                         included
-Clock latency at SS (ps)            273                 724
-Port skew at SS (ps)                11.6 (50)           23.0 (50)
+Clock latency at SS (ps)            303                 766
+Port skew at SS (ps)                11.5 (50)           30.3 (50)
 DRC markers judged                  0                   0
 ==================================  ==================  ==================
 
 The flat timing check times the top's netlist with all eight shard
 netlists, each with its own parasitics. Its worst setup path is the
-``synack_data`` output against its port budget, which flat counts from a
+``synack_data`` output (``u_synack_egress.read_pointer`` to
+``synack_data[102]``) against its port budget, which flat counts from a
 mean clock arrival that takes in the shards' registers; its worst hold is
-a scan input in mode ``shift`` at FF (func at FF: +7.0 ps).
+the ``rx_data`` input into the ingress skid register (``rx_data[50]`` to
+``u_ingress.skid_descriptor[51]``), +2.7 ps in both modes at FF.
 
 2 Shard partition
 =================
@@ -63,7 +64,7 @@ a scan input in mode ``shift`` at FF (func at FF: +7.0 ps).
 2.1 Outline and pins
 --------------------
 
-The shard's abstract (``syncache_shard.lef``, r12) is a block of
+The shard's abstract (``syncache_shard.lef``, r15) is a block of
 263.142 x 132.84 um. Its 699 signal pins are M5 shapes of 0.024 x 0.084 um on
 the south edge of the outline in the reference orientation. The abstract
 obstructs M1 to M6 over the whole outline, so the top routes across a shard
@@ -124,18 +125,18 @@ clock tree paths of ``clk``. The top's tree drives every shard's ``clk`` pin
 that much ahead of the top's own registers, so that the registers on both
 sides of a shard port see the same clock.
 
-The delivered top was built against the changed shard's views of run r12.
+The delivered top was built against the changed shard's views of run r15.
 Their delays for a rising edge at two input slews are listed below.
 
 =========  ================  =============  ===========
 Corner     Input slew (ps)   Earliest (ps)  Latest (ps)
 =========  ================  =============  ===========
-slow       20                240.9          285.5
-slow       40                247.3          291.8
-typical    20                173.6          202.0
-typical    40                178.4          206.8
-fast       20                134.5          157.0
-fast       40                137.8          160.2
+slow       20                262.7          309.1
+slow       40                268.4          314.6
+typical    20                189.2          220.7
+typical    40                193.4          224.8
+fast       20                146.3          171.7
+fast       40                149.2          174.5
 =========  ================  =============  ===========
 
 The top's tree was built against these values. A shard whose insertion
@@ -149,7 +150,7 @@ section 1.1 judge.
 The shard offers ``VDD`` and ``VSS`` on M6, as 25 straps of each net, 0.288 um
 wide, across the core from x = 1.080 to 262.062 um at a pitch of 5.4 um. The
 first ``VSS`` strap starts at y = 1.449 um and the first ``VDD`` strap at
-y = 1.833 um (abstract, r12).
+y = 1.833 um (abstract, r15).
 
 The top joins them from M7 (``flow/syncache.tcl``, ``flow/floorplan.tcl``):
 
@@ -172,7 +173,7 @@ add.
 3.1 Outline and ports
 ---------------------
 
-The die is 1,151.766 x 390.150 um (final DEF, r12). Its 1,653 signal pins are
+The die is 1,151.766 x 390.150 um (final DEF, r15). Its 1,653 signal pins are
 on M4 and M6, within the spine's height (pin origins from y = 135.1 to
 255.1 um), 625 on the west edge and 1,028 on the east edge. The supply pins
 are on M9.
@@ -205,7 +206,7 @@ Each delay holds from 0 for hold to the value given for setup, in both
 modes. It counts from the mean clock arrival at the top's registers, not
 from the clock pin, so the chip's registers that face these ports must see
 their clock as late as the top's registers do. The top's clock latency at
-SS is 724 ps (r12).
+SS is 766 ps (r15).
 
 The reset inputs are asserted asynchronously and reach only the clear pins
 of their synchronizers. Each is timed with no delay outside the die, at
@@ -263,7 +264,7 @@ A square of 50 x 50 um at the die's southeast corner (x = 1,101.766 to
 1,151.766 um, y = 0 to 50 um) is kept for the chip's process and temperature
 monitor. It holds no cell and no signal wire of the top. Routing blockages
 cover it on M1 to M7 and a placement blockage covers the rows inside it
-(final DEF, r12). Supply straps may cross it.
+(final DEF, r15). Supply straps may cross it.
 
 4 Scan
 ======
@@ -275,13 +276,13 @@ for i from 0 to 7, runs from ``scan_in[i]`` through the four chains of
 ``u_shard<i>`` in order to ``scan_out[i]``. Each scan flip-flop inverts its
 data, so a chain of odd length inverts the pattern.
 
-The chain lengths below were counted in the final netlists of run r12, by
+The chain lengths below were counted in the final netlists of run r15, by
 following each chain from its ``scan_in`` port through the scan flip-flops
 and the buffers between them. The scan shift check of that run found no
 wrong bit in any chain.
 
 =============  =====  ==========================================  ================
-Chain          Clock  Contents                                    Flip-flops (r12)
+Chain          Clock  Contents                                    Flip-flops (r15)
 =============  =====  ==========================================  ================
 Shard 0 to 3   clk    the shard's flip-flops                      1,787 each
 Top 0 to 7     clk    the four chains of the shard of that        7,148 each
