@@ -13,65 +13,62 @@ shard partitions, each with ten SRAMs.
 The routed top (1,151.8 x 390.2 um) with its eight shards in two rows, the
 spine of merge buffers and stations between them, and the 50 x 50 um
 keep-out at the southeast corner. The picture is written by the finishing
-stage (`flow/picture.tcl`) and copied from the layout of run r14.
+stage (`flow/picture.tcl`) and copied from the layout of run r15 (release 1.1).
 
 ## Status
 
-**Release 1.0.1** is commit 774298d. Its release run (run r12,
-`runs/r12_release_1_0_1.rst`, section 5) followed the release procedure
-below: `make release THREADS=8` in a clean clone of 774298d with an empty
-build folder passed in 2 hours 10 minutes. All three configurations give
-**SIGNOFF PASS** with `--release` on that build (the shard before the late
-change with 29 checks, the changed shard and the top with 30, lock and
-record included), flat timing and every own check pass, `make handoff`
-collected 20 files, and every case of `make check-cases` passes. CI
-(`.ci/run`) passed in a clean clone of 774298d with an empty HOME (30
-minutes). Release 1.0 (commit f85fe4c, run r11) was judged in a build folder
-that held files of earlier builds, and `make signoff` did not run from an
-empty one; run r12 fixes that and every other read of a file that only
-another build writes. The figures below come from the whole `--record`
-runs of run r12, on a build whose files equal the release build's (GDS
-date records aside), and the release runs gave the same figures. `signoff/pending` was empty at release 1.0.1.
+**Release 1.1** is commit 70a3baf once its release run passes; until
+then **release 1.0.1** (commit 774298d, run r12) stays the release. The
+release run (run r15, `runs/r15_release_1_1.rst`, section 7), `make
+release THREADS=8` in a clean clone of 70a3baf with an empty build folder,
+gave **SIGNOFF PASS** with `--release` for the shard (29 checks) and
+the changed shard (30 checks); of the top's checks all but DRC and the
+record had passed, and its DRC was still running, with the own checks,
+`make handoff` and `make check-cases` to follow. A first release run, of e5850b8, passed every check of all three
+configurations with `--release` but the top's record check (`make
+handoff` and `make check-cases` then did not run): the top's cell
+area had moved 3.4% from the figure recorded in run r14, so
+`runs/signoff.csv` was renewed on that build (commit 2914e09) and the
+release commit holds it. The builds of both release runs give the same
+finish DEF at all three levels, byte for byte. CI (`.ci/run`) passed in a
+clean clone of e5850b8 with an empty HOME (32 minutes); the later commits
+change only `runs/signoff.csv`, cases under `tests/cases/` and documents,
+none of which CI reads.
 
-Work toward **release 1.1** (buffer and power recovery at both levels:
-the same function, RTL, outline, pins and targets with fewer cells spent
-on hold and repair) is not released. Runs r13 and r14 are its change sets
-(`runs/r13_scan_order_by_gate.rst`, `runs/r14_recovery.rst`). The build of
-run r14 gives **SIGNOFF PASS** at all three configurations in whole
-`--record` runs (commit fede5bf, built again into an empty folder at eight
-threads, gives the same DEF of all three, byte for byte), and flat
-timing, every own check and two extra DRC draws at each configuration pass. It meets
-the hold and repair buffer targets and models flat timing's reference
-instead of buying it with margins, but it misses five of the recovery's
-targets, listed in `signoff/pending` with their best figures and limits:
-global routing ends 429 edges over capacity at the top and 1 in the shard,
-and setup stands below release 1.0's at the top (+12.2 against +40.9 ps),
-at the changed shard (+17.6 against +19.6 ps) and in flat timing (+9.1
-against +9.2 ps). The top's setup is also below release 1.0.1's +27.8 ps:
-its input paths now carry the hold delay that flat timing's earlier
-reference needs, where run r12 kept a 50 ps setup margin on them.
+Release 1.1 is the buffer and power recovery at both levels: the same
+function, RTL, outline, pins and targets as release 1.0.1, with fewer cells
+spent on hold and repair. Runs r13 to r15 are its change sets
+(`runs/r13_scan_order_by_gate.rst`, `runs/r14_recovery.rst`,
+`runs/r15_release_1_1.rst`). It meets the hold and repair buffer targets,
+keeps the changed shard's and flat timing's setup above release 1.0's, and
+holds hold everywhere. It misses three of the recovery's targets, which
+stay in `signoff/pending` with their best figures and limits: global
+routing ends 437 edges over capacity at the top (best 373) and 1 in the
+shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
++40.9 ps. The top's two extra DRC draws were not completed, which
+`signoff/pending` lists too.
 
-| Figure | Release 1.0.1 (r12) | Run r14 | Recovery target |
+| Figure | Release 1.0.1 (r12) | Release 1.1 (r15) | Recovery target |
 |---|---|---|---|
 | Hold buffers, shard | 4,245 | 586 | at most 2,000 |
-| Hold buffers, top | 9,437 | 2,344 | at most 5,000 |
-| Slew and timing repair buffers, top | 27,725 | 18,546 | at most 20,000 |
-| Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 429 | 0 / 0 (missed) |
-| Setup at SS, shard / changed shard / top (ps) | +65.7 / +19.6 / +27.8 | +101.5 / +17.6 / +12.2 | changed shard +19.6, top +40.9 (missed) |
-| Hold at FF, shard / changed shard / top (ps) | +7.1 / +5.4 / +13.1 | +10.5 / +10.3 / +2.2 | met |
-| Flat timing, setup / hold (ps) | +3.2 / +6.8 | +9.1 / +2.3 | +9.2 (missed) / met |
-| Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 592.76 | reported |
+| Hold buffers, top | 9,437 | 2,770 | at most 5,000 |
+| Slew and timing repair buffers, top | 27,725 | 18,207 | at most 20,000 |
+| Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 437 | 0 / 0 (missed) |
+| Setup at SS, shard / changed shard / top (ps) | +65.7 / +19.6 / +27.8 | +101.5 / +26.1 / +18.8 | changed shard +19.6 (met), top +40.9 (missed) |
+| Hold at FF, shard / changed shard / top (ps) | +7.1 / +5.4 / +13.1 | +10.5 / +10.1 / +12.0 | met |
+| Flat timing, setup at SS / hold at FF (ps) | +3.2 / +6.8 | +16.4 / +2.7 | +9.2 (met) / met |
+| Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 593.24 | reported |
 | IR drop, shard / top (VDD) | 0.45% / 1.28% | 0.35% / 1.29% | 1% / 2% |
-| Port skew, shard / top (ps) | 11.6 / 23.0 | 11.1 / 26.7 | at most 50 |
-| Cell area, top alone (um2) | 9,349 | 8,099 | reported |
-| Placed cells, design, fill and macros aside | 339,948 | 295,429 | reported |
-| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top | clean on default and two draws a level |
+| Port skew, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | at most 50 |
+| Cell area, top alone (um2) | 9,349 | 8,374 | reported |
+| Placed cells, design, fill and macros aside | 339,948 | 295,723 | reported |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard and the changed shard, and on the top's default draw; the top's draws 1 and 2 were not completed (missed) | clean on default and two draws a level |
 
-The run r14 figures come from its sign-off reports (`build/signoff/*/report.json`),
-`make cells` and the flat timing check; power is sign-off's workload
-figure at TT. CI (`.ci/run`) passed in a clean clone of 00dc648 with an
-empty HOME (32 minutes). The figures of the table below are those of
-release 1.0.1.
+The release 1.1 figures come from the sign-off reports of the first
+release run (`build/signoff/*/report.json`), `make cells` and the flat
+timing check of that build, whose finish DEFs equal the release commit's
+build; power is sign-off's workload figure at TT. The release
+1.0.1 figures are those of run r12.
 
 The RTL is frozen from commit 5c56e9e; the late change is the patch
 `eco/late_change.patch`, which `make eco-rtl` applies to a copy of `rtl/`,
@@ -79,78 +76,92 @@ so the pre-change design stays buildable from committed files.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 ns | shard +19.6 ps, top +27.8 ps setup at SS | r12 |
-| Hold | 0 ps | shard +5.4 ps, top +13.1 ps at FF | r12 |
-| Flat timing, top with eight shards | met | setup +3.2 ps at SS, hold +6.8 ps at FF | r12 |
-| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r12 |
-| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r12 |
-| Shard cells | at most 48,000 | 18,065 logic, 30,863 placed | r12 |
-| Shard outline | at most 35,000 um2 | 34,956 um2 | r12 |
-| Top logic cells | 1.5 x 32,000 in the netlist | 35,439 synthesized | r12 |
-| Planned size | 228,000 cells | 179,626 logic cells, 339,948 placed (below) | r12 |
-| IR drop | shard 1%, top 2% | shard 0.45% / 0.46%; top 1.28% / 1.10% (VDD / VSS) | r12 |
-| Power | no target | 592.7 mW, shards included (TT, workload) | r12 |
-| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r12 |
-| Port skew | at most 50 ps | shard 11.6 ps; top 23.0 ps | r12 |
-| Coverage | 90% of lines and branches | shard 100% and 100%; top 98.8% and 97.2% | r12 |
-| Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r12 |
-| DRC | no marker | shard, changed shard and top clean on their default draws | r12 |
+| Clock | 1.0 ns | changed shard +26.1 ps, top +18.8 ps setup at SS | r15 |
+| Hold | 0 ps | changed shard +10.1 ps, top +12.0 ps at FF | r15 |
+| Flat timing, top with eight shards | met | setup +16.4 ps at SS, hold +2.7 ps at FF | r15 |
+| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r15 |
+| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r15 |
+| Shard cells | at most 48,000 | 18,057 logic, 27,349 placed | r15 |
+| Shard outline | at most 35,000 um2 | 34,956 um2 | r15 |
+| Top logic cells | 1.5 x 32,000 in the netlist | 35,439 synthesized | r15 |
+| Planned size | 228,000 cells | 179,078 logic cells, 295,723 placed (below) | r15 |
+| IR drop | shard 1%, top 2% | changed shard 0.35% / 0.32%; top 1.29% / 1.10% (VDD / VSS) | r15 |
+| Power | no target | 593.2 mW, shards included (TT, workload) | r15 |
+| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r15 |
+| Port skew | at most 50 ps | changed shard 11.5 ps; top 30.3 ps | r15 |
+| Coverage | 90% of lines and branches | shard 100% and 100%; top 98.8% and 97.2% | r15 |
+| Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r15 |
+| DRC | no marker | shard and changed shard clean on their default draws and draws 1 and 2, the top on its default draw | r15 |
 
-The placed cells by kind, from `make cells` on the run r12 databases. The
+The placed cells by kind, from `make cells` on the release 1.1 build. The
 design column is the top plus eight shards; the plan's 228,000 cells are
-logic cells (24,000 a shard and 36,000 at the top). The shard's logic
-cells include the 494 new cells of the patch.
+logic cells (24,000 a shard and 36,000 at the top). The shard column is
+the changed shard, whose logic cells include the new cells of the patch.
 
 | Kind | Shard, each | Top alone | Design |
 |---|---|---|---|
-| Logic cells of the netlist | 18,065 | 35,106 | 179,626 |
-| Clock tree buffers | 612 | 976 | 5,872 |
-| Hold buffers | 4,245 | 9,437 | 43,397 |
-| Slew and timing repair buffers | 1,808 | 27,725 | 42,189 |
-| Port buffers | 701 | 237 | 5,845 |
+| Logic cells of the netlist | 18,057 | 34,622 | 179,078 |
+| Clock tree buffers | 649 | 988 | 6,180 |
+| Hold buffers | 586 | 2,770 | 7,458 |
+| Slew and timing repair buffers | 1,924 | 18,207 | 33,599 |
+| Port buffers | 701 | 781 | 6,389 |
 | Spare cells and their ties | 374 | 0 | 2,992 |
 | Tie cells | 20 | 60 | 220 |
 | Tap cells | 5,038 | 19,503 | 59,807 |
-| Placed cells, fill and macros aside | 30,863 | 93,044 | 339,948 |
+| Placed cells, fill and macros aside | 27,349 | 76,931 | 295,723 |
 
+`make cells` fails while a level is over the buffer or overflow targets,
+and does so on the release 1.1 build (overflow 1 and 437 edges).
+
+Closed in runs r13 to r15: the hold and repair buffer targets at both
+levels (scan chains ordered by clock gate, the routed repairs' hold
+margins set from a model of flat timing's reference instead of bought with
+buffers, wires priced at the layers that global routing assigns, the
+egress port buffers in their zone); the changed shard's setup above
+release 1.0's (+26.1 against +19.6 ps, the late change's routed repair
+aiming at 20 ps); flat setup above release 1.0's (+16.4 against +9.2 ps,
+the link pass moving the inputs' setup for a later flat reference); the
+top's slow-enable clock gates (ICGx5 LVT); the floorplan check's rule for
+`scan_mode` through the port's first buffers, with a case of its own; the
+case runners of the floorplan, scan shift and target checks count a catch
+only on a judged `FAIL` line (run by hand, the floorplan runner had counted
+the top cases' missing `SHARD_DIR` as catches).
 Closed in run r12: `make signoff` and `make handoff` run from a clean
-checkout into an empty build folder (the top's picture, the hand-off's
-constraints and three own checks read the shard only from `SHARD_DIR`, the
-bump model is compared with the build, and the flat timing cases break the
-shard that the top is built on); every top scan pin lies on the west edge,
-as the interface gives it; the hand-off carries the finished databases of
-both levels; `runs/signoff.csv` comes from whole `--record` runs of all
-three configurations. Closed in run r11: the late change, with its review
-(findings L2-1 to L2-11 in the design review) and a bench phase or a run
-for each; `make eco-bench` passes all 12 runs on the changed RTL.
+checkout into an empty build folder, and the hand-off carries the
+finished databases of both levels. Closed in run r11: the late change,
+with its review (findings L2-1 to L2-11 in the design review) and a bench
+phase or a run for each.
 
-Open (the first five are in `signoff/pending`):
+Open (the first three are in `signoff/pending`, as project rows):
 
-- Global routing ends over its adjusted capacity: 429 edges at the top
-  (best 373), nearly all horizontal in the spine at the merge and the
-  egress, and 1 edge in the shard beside the wheel SRAM's pins. The router
-  stops once each such edge keeps free tracks beyond the reserve, and
-  detailed routing leaves no violation at either level. Run r14 section 8
-  lists the attempts.
-- Top setup at sign-off is +12.2 ps (release 1.0: +40.9, release 1.0.1:
-  +27.8), on input paths (`rx_valid` to the ingress head gate's enable,
-  `synack_ready` to the egress registers) that carry hold delay for flat
-  timing's earlier reference, which the top alone does not credit.
-- The changed shard's setup is +17.6 ps against release 1.0's +19.6 ps;
-  a 20 ps aim for the late change's routed repair reached +21.2 ps in the
-  flow but moved the top built on its views (run r14, section 8).
-- Flat setup is +9.1 ps against +9.2 ps, on the changed shard's
-  `forward_tag` to `back_tag` path inside `u_shard7`.
-- Top hold at sign-off is +2.2 ps (shift, FF), against +13.1 ps in release
-  1.0.1.
+- Global routing ends over its adjusted capacity: 437 edges at the top
+  (best 373, run r14), nearly all horizontal in the spine at the merge
+  and the egress, and 1 edge in the shard beside the wheel SRAM's pins.
+  The router stops once each such edge keeps free tracks beyond the
+  reserve, and detailed routing leaves no violation at either level. Runs
+  r14 (section 8) and r15 list the attempts.
+- Top setup at sign-off is +18.8 ps (release 1.0: +40.9, release 1.0.1:
+  +27.8), on `rx_data[16]` into `u_ingress.head_descriptor[17]`: the link
+  inputs carry the hold delay that flat timing's earlier reference at FF
+  needs, and sign-off reads such a padded port path about 22 ps below the
+  flow. Three change sets (runs r14 and r15) are listed in
+  `signoff/pending`.
+- The top's DRC draws 1 and 2 (`--only drc --seed N`) were not
+  completed: started beside the release run at three and four jobs, they
+  had run the deck on 238 and 162 of their 928 windows after about 80 and 50
+  minutes and were stopped to give the release run their cores. The top's
+  default draw is clean in the first release run, and run r14's top passed
+  draws 1 and 2.
+- Flat hold is +2.7 ps at FF in both modes (`rx_data[50]` into the ingress
+  skid register), the narrowest hold figure of the design.
 - laypnr's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
   no limit or sign-off check asks for them, and nothing guards the top's
   nets into and over the shards against switching neighbours.
-- The flat reference is modelled from the shard's register count and mean
-  clock arrival in its views; the count there (7,179) is 10 below flat
-  timing's own (7,189 a shard), and the model read 2 to 6 ps more offset
-  than flat timing measured. The floorplan check's rule for `scan_mode`
-  through inverter pairs has no case of its own; scan shift's has one.
+- The flat reference is modelled from the shard's register count and its
+  mean clock arrival by clock-pin transition in its views; the count there
+  (7,179) is 10 below flat timing's own (7,189 a shard), and on run r15's
+  build the model read 1 to 2 ps less offset than a probe of the flat
+  design measured (4.0 against 5.9 ps at SS, 16.5 against 17.7 ps at FF).
 - The spares' mix held only 64 of the patch's 558 gates: it was chosen for
   the plan's first form of the change, and the patch needs 128 tag-word
   selects and a compare in each way. The other 494 are new cells placed
@@ -158,11 +169,12 @@ Open (the first five are in `signoff/pending`):
 - The shard's `req_` and `res_` pins interleave along the south edge
   rather than forming two halves; `doc/integration.rst` gives the pins as
   built. The shard's pins are frozen by the late change.
-- Three mutants survive that, by reasoning not proof, change nothing at the
-  ports or registers (shard #102 and #108, top #12; run r10 lists them).
-- Release 1.1 is not built: `make release` has not run on the run r14
-  commits. Whether `signoff run --release` counts the project's own rows of
-  `signoff/pending` as open was not tried.
+- One control mutant survives at each shard configuration of the release
+  1.1 build, the same edit in both: bit 5 of the constant `6'd0` inverted
+  in the sweep's `now_next` (shard #102, changed shard #103). It is argued,
+  not proved, to change nothing at the ports (run r10: the slot pointer
+  restarts at 32 after a clear, and all slot arithmetic wraps at 64). The bench is locked, so no test was added; no
+  mutant survives at the top.
 
 ## Hand-off
 
