@@ -190,13 +190,19 @@ windows after 79 and 52 minutes and were stopped to give the release run
 their cores; they are not judged (``signoff/pending``).
 
 Second release run. ``make release THREADS=8`` in a clean clone of
-70a3baf with an empty build folder, from 15:11 UTC.
+70a3baf with an empty build folder.
 
-It gave **SIGNOFF PASS** with ``--release`` for the shard (29 checks)
-and the changed shard (30 checks); of the top's checks all but DRC and the
-record had passed (the same figures as the first run's), and its DRC was
-still running when this record was last written. Its finish DEFs equal
-the first run's at all three levels, byte for byte.
+It ended with status 0 after 2 hours 30 minutes (9,021 s): **SIGNOFF
+PASS** with ``--release`` for the shard (29 checks), the changed shard (30
+checks) and the top (30 checks, record included, DRC clean on 928 of 4,640
+windows), with the same figures as the first run; every own check passed
+(flat timing setup +16.4 ps at SS, hold +2.7 ps at FF in both modes);
+``make handoff`` collected 20 files naming runs r15 and commit 70a3baf;
+and every case of ``make check-cases`` was caught or behaved as expected
+(bumps 3, cell table 6, floorplan 5, targets 3, flat timing 5, hand-off
+12, release guard 2, reset 3, scan shift 8, shard run 5, shard views 6).
+Its finish DEFs equal the first run's at all three levels, byte for byte.
+Release 1.1 is commit 70a3baf.
 
 ==================================================  ==================
 Figure (release build of e5850b8)                   Run r15
@@ -234,3 +240,38 @@ table of kinds in the README (hold buffers 586 and 2,770, repair buffers
 - The crosstalk cures stay off at the top (run r14, section 1).
 - The model of the flat reference read 1 to 2 ps less offset than the
   probe measured (section 1).
+
+9 Report excerpts
+=================
+
+Lines of the second release run's log (``make release THREADS=8`` in a
+clean clone of 70a3baf, with the wall time that its wrapper printed; the
+clone's path is shortened to build/), in
+their order:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 79 s
+   PASS  drc          3 of 3 items passed, 844 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS syncache_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  slack        36 of 36 items passed, 91 s
+   PASS  drc          3 of 3 items passed, 1143 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS syncache_shard_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  slack        42 of 42 items passed, 581 s
+   PASS  drc          3 of 3 items passed, 6140 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS syncache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks passed
+   handoff: 20 files in build/handoff, runs r15 (shard) and r15 (top), commit 70a3baf65504
+   rc 0 end Thu Dec 24 17:41:35 UTC 2026 wall 9021 s
+
+Flat timing of that build (``build/checks/flat_timing.log``):
+
+.. code-block:: text
+
+   func   slow  setup WNS     16.4 ps  TNS        0.0 ps  hold WNS     28.7 ps  TNS        0.0 ps
+   func   fast  setup WNS    181.0 ps  TNS        0.0 ps  hold WNS      2.7 ps  TNS        0.0 ps
+   shift  slow  setup WNS    369.6 ps  TNS        0.0 ps  hold WNS     28.7 ps  TNS        0.0 ps
+   shift  fast  setup WNS    707.8 ps  TNS        0.0 ps  hold WNS      2.7 ps  TNS        0.0 ps
