@@ -17,23 +17,22 @@ stage (`flow/picture.tcl`) and copied from the layout of run r15 (release 1.1).
 
 ## Status
 
-**Release 1.1** is commit 70a3baf once its release run passes; until
-then **release 1.0.1** (commit 774298d, run r12) stays the release. The
-release run (run r15, `runs/r15_release_1_1.rst`, section 7), `make
-release THREADS=8` in a clean clone of 70a3baf with an empty build folder,
-gave **SIGNOFF PASS** with `--release` for the shard (29 checks) and
-the changed shard (30 checks); of the top's checks all but DRC and the
-record had passed, and its DRC was still running, with the own checks,
-`make handoff` and `make check-cases` to follow. A first release run, of e5850b8, passed every check of all three
-configurations with `--release` but the top's record check (`make
-handoff` and `make check-cases` then did not run): the top's cell
-area had moved 3.4% from the figure recorded in run r14, so
-`runs/signoff.csv` was renewed on that build (commit 2914e09) and the
-release commit holds it. The builds of both release runs give the same
-finish DEF at all three levels, byte for byte. CI (`.ci/run`) passed in a
-clean clone of e5850b8 with an empty HOME (32 minutes); the later commits
-change only `runs/signoff.csv`, cases under `tests/cases/` and documents,
-none of which CI reads.
+**Release 1.1** is commit 70a3baf. Its release run (run r15,
+`runs/r15_release_1_1.rst`, section 7) followed the release procedure
+below: `make release THREADS=8` in a clean clone of 70a3baf with an empty
+build folder passed in 2 hours 30 minutes (9,021 s). All three configurations give
+**SIGNOFF PASS** with `--release` on that build (the shard before the late
+change with 29 checks, the changed shard and the top with 30, lock and
+record included), flat timing and every own check pass, `make handoff`
+collected 20 files, and every case of `make check-cases` passes. A first
+release run, of e5850b8, failed only the top's record check (`make
+handoff` and `make check-cases` then did not run): its cell area had moved
+3.4% from the figure recorded in run r14, so `runs/signoff.csv` was renewed
+on that build (commit 2914e09) and the release commit holds it. The builds
+of both release runs give the same finish DEF at all three levels, byte
+for byte. CI (`.ci/run`) passed in a clean clone of e5850b8 with an empty HOME
+(32 minutes); the later commits change only `runs/signoff.csv`, cases
+under `tests/cases/` and documents, none of which CI reads.
 
 Release 1.1 is the buffer and power recovery at both levels: the same
 function, RTL, outline, pins and targets as release 1.0.1, with fewer cells
@@ -150,7 +149,7 @@ Open (the first three are in `signoff/pending`, as project rows):
   completed: started beside the release run at three and four jobs, they
   had run the deck on 238 and 162 of their 928 windows after about 80 and 50
   minutes and were stopped to give the release run their cores. The top's
-  default draw is clean in the first release run, and run r14's top passed
+  default draw is clean in both release runs, and run r14's top passed
   draws 1 and 2.
 - Flat hold is +2.7 ps at FF in both modes (`rx_data[50]` into the ingress
   skid register), the narrowest hold figure of the design.
