@@ -187,7 +187,9 @@ of the second release run at all three levels, ``--only drc --seed 1`` and
 windows each). The top's draws 1 and 2, started beside the second release
 run at three and four jobs, had run the deck on 238 and 162 of their 928
 windows after 79 and 52 minutes and were stopped to give the release run
-their cores; they are not judged (``signoff/pending``).
+their cores. After the second release run, ``--seed 1`` was run again on
+its build, alone at 14 jobs, and passed (928 of 4,640 windows). Draw 2 was
+not run to its end (``signoff/pending``).
 
 Second release run. ``make release THREADS=8`` in a clean clone of
 70a3baf with an empty build folder.

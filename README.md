@@ -44,7 +44,7 @@ holds hold everywhere. It misses three of the recovery's targets, which
 stay in `signoff/pending` with their best figures and limits: global
 routing ends 437 edges over capacity at the top (best 373) and 1 in the
 shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
-+40.9 ps. The top's two extra DRC draws were not completed, which
++40.9 ps. The top's second extra DRC draw was not completed, which
 `signoff/pending` lists too.
 
 | Figure | Release 1.0.1 (r12) | Release 1.1 (r15) | Recovery target |
@@ -61,7 +61,7 @@ shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
 | Port skew, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | at most 50 |
 | Cell area, top alone (um2) | 9,349 | 8,374 | reported |
 | Placed cells, design, fill and macros aside | 339,948 | 295,723 | reported |
-| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard and the changed shard, and on the top's default draw; the top's draws 1 and 2 were not completed (missed) | clean on default and two draws a level |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard and the changed shard, and on the top's default draw and draw 1; the top's draw 2 was not completed (missed) | clean on default and two draws a level |
 
 The release 1.1 figures come from the sign-off reports of the first
 release run (`build/signoff/*/report.json`), `make cells` and the flat
@@ -90,7 +90,7 @@ so the pre-change design stays buildable from committed files.
 | Port skew | at most 50 ps | changed shard 11.5 ps; top 30.3 ps | r15 |
 | Coverage | 90% of lines and branches | shard 100% and 100%; top 98.8% and 97.2% | r15 |
 | Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r15 |
-| DRC | no marker | shard and changed shard clean on their default draws and draws 1 and 2, the top on its default draw | r15 |
+| DRC | no marker | shard and changed shard clean on their default draws and draws 1 and 2, the top on its default draw and draw 1 | r15 |
 
 The placed cells by kind, from `make cells` on the release 1.1 build. The
 design column is the top plus eight shards; the plan's 228,000 cells are
@@ -145,12 +145,12 @@ Open (the first three are in `signoff/pending`, as project rows):
   needs, and sign-off reads such a padded port path about 22 ps below the
   flow. Three change sets (runs r14 and r15) are listed in
   `signoff/pending`.
-- The top's DRC draws 1 and 2 (`--only drc --seed N`) were not
-  completed: started beside the release run at three and four jobs, they
-  had run the deck on 238 and 162 of their 928 windows after about 80 and 50
-  minutes and were stopped to give the release run their cores. The top's
-  default draw is clean in both release runs, and run r14's top passed
-  draws 1 and 2.
+- The top's DRC draw 2 (`--only drc --seed 2`) was not completed on
+  the release 1.1 build. Draw 1 passed there (928 of 4,640 windows) after
+  the release run; both draws, started first beside the release run at
+  three and four jobs, were stopped unfinished to give it their cores. The
+  top's default draw is clean in both release runs, and run r14's top
+  passed draws 1 and 2.
 - Flat hold is +2.7 ps at FF in both modes (`rx_data[50]` into the ingress
   skid register), the narrowest hold figure of the design.
 - laypnr's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
