@@ -188,8 +188,10 @@ windows each). The top's draws 1 and 2, started beside the second release
 run at three and four jobs, had run the deck on 238 and 162 of their 928
 windows after 79 and 52 minutes and were stopped to give the release run
 their cores. After the second release run, ``--seed 1`` was run again on
-its build, alone at 14 jobs, and passed (928 of 4,640 windows). Draw 2 was
-not run to its end (``signoff/pending``).
+its build, alone at 14 jobs, and passed (928 of 4,640 windows, 3,216 s).
+``--seed 2`` followed there, alone at 14 jobs, and passed too (928 of
+4,640 windows, 3,263 s). Every configuration is thus clean on its default
+draw and two ``--seed`` draws.
 
 Second release run. ``make release THREADS=8`` in a clean clone of
 70a3baf with an empty build folder.

@@ -44,8 +44,8 @@ holds hold everywhere. It misses three of the recovery's targets, which
 stay in `signoff/pending` with their best figures and limits: global
 routing ends 437 edges over capacity at the top (best 373) and 1 in the
 shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
-+40.9 ps. The top's second extra DRC draw was not completed, which
-`signoff/pending` lists too.
++40.9 ps. DRC is clean on the default draw and two `--seed` draws at
+each level.
 
 | Figure | Release 1.0.1 (r12) | Release 1.1 (r15) | Recovery target |
 |---|---|---|---|
@@ -61,7 +61,7 @@ shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
 | Port skew, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | at most 50 |
 | Cell area, top alone (um2) | 9,349 | 8,374 | reported |
 | Placed cells, design, fill and macros aside | 339,948 | 295,723 | reported |
-| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard and the changed shard, and on the top's default draw and draw 1; the top's draw 2 was not completed (missed) | clean on default and two draws a level |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on default and two draws a level |
 
 The release 1.1 figures come from the sign-off reports of the first
 release run (`build/signoff/*/report.json`), `make cells` and the flat
@@ -90,7 +90,7 @@ so the pre-change design stays buildable from committed files.
 | Port skew | at most 50 ps | changed shard 11.5 ps; top 30.3 ps | r15 |
 | Coverage | 90% of lines and branches | shard 100% and 100%; top 98.8% and 97.2% | r15 |
 | Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r15 |
-| DRC | no marker | shard and changed shard clean on their default draws and draws 1 and 2, the top on its default draw and draw 1 | r15 |
+| DRC | no marker | shard, changed shard and top clean on their default draws and draws 1 and 2 | r15 |
 
 The placed cells by kind, from `make cells` on the release 1.1 build. The
 design column is the top plus eight shards; the plan's 228,000 cells are
@@ -124,14 +124,17 @@ top's slow-enable clock gates (ICGx5 LVT); the floorplan check's rule for
 `scan_mode` through the port's first buffers, with a case of its own; the
 case runners of the floorplan, scan shift and target checks count a catch
 only on a judged `FAIL` line (run by hand, the floorplan runner had counted
-the top cases' missing `SHARD_DIR` as catches).
+the top cases' missing `SHARD_DIR` as catches); DRC draws 1 and 2 at
+all three configurations, the top's run alone at 14 jobs on the release
+1.1 build after its release run (928 of 4,640 windows each, 3,216 and
+3,263 s).
 Closed in run r12: `make signoff` and `make handoff` run from a clean
 checkout into an empty build folder, and the hand-off carries the
 finished databases of both levels. Closed in run r11: the late change,
 with its review (findings L2-1 to L2-11 in the design review) and a bench
 phase or a run for each.
 
-Open (the first three are in `signoff/pending`, as project rows):
+Open (the first two are in `signoff/pending`, as project rows):
 
 - Global routing ends over its adjusted capacity: 437 edges at the top
   (best 373, run r14), nearly all horizontal in the spine at the merge
@@ -145,12 +148,6 @@ Open (the first three are in `signoff/pending`, as project rows):
   needs, and sign-off reads such a padded port path about 22 ps below the
   flow. Three change sets (runs r14 and r15) are listed in
   `signoff/pending`.
-- The top's DRC draw 2 (`--only drc --seed 2`) was not completed on
-  the release 1.1 build. Draw 1 passed there (928 of 4,640 windows) after
-  the release run; both draws, started first beside the release run at
-  three and four jobs, were stopped unfinished to give it their cores. The
-  top's default draw is clean in both release runs, and run r14's top
-  passed draws 1 and 2.
 - Flat hold is +2.7 ps at FF in both modes (`rx_data[50]` into the ingress
   skid register), the narrowest hold figure of the design.
 - laypnr's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
