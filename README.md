@@ -30,9 +30,9 @@ handoff` and `make check-cases` then did not run): its cell area had moved
 3.4% from the figure recorded in run r14, so `runs/signoff.csv` was renewed
 on that build (commit 2914e09) and the release commit holds it. The builds
 of both release runs give the same finish DEF at all three levels, byte
-for byte. CI (`.ci/run`) passed in a clean clone of e5850b8 with an empty HOME
-(32 minutes); the later commits change only `runs/signoff.csv`, cases
-under `tests/cases/` and documents, none of which CI reads.
+for byte. CI (`.ci/run`) passed in clean clones of e5850b8 (32 minutes) and of
+01cccb0 (35 minutes) with an empty HOME; the commits after 01cccb0 change
+only documents.
 
 Release 1.1 is the buffer and power recovery at both levels: the same
 function, RTL, outline, pins and targets as release 1.0.1, with fewer cells
