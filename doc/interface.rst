@@ -227,14 +227,14 @@ At a tick the shard takes every bucket of slot ``now`` + 1, and ``now``
 advances. For each valid entry of those buckets whose due slot equals the new
 ``now``, in rising bucket and way order, one of the following takes place.
 
-================  ===========================================================
-Retransmit count  Outcome
-================  ===========================================================
-below RETX_LIMIT  The count rises by one, a SYN-ACK request with that count in
-                  ``retries`` is sent, and the entry is due again at
-                  now + RTO (``RETRANSMIT``).
-equal to limit    The entry is freed (``EXPIRE``).
-================  ===========================================================
+=================  ===========================================================
+Retransmit count   Outcome
+=================  ===========================================================
+below RETX_LIMIT   The count rises by one, a SYN-ACK request with that count in
+                   ``retries`` is sent, and the entry is due again at
+                   now + RTO (``RETRANSMIT``).
+at or above limit  The entry is freed (``EXPIRE``).
+=================  ===========================================================
 
 An entry inserted while ``now`` is n is therefore retransmitted at the ticks
 that bring ``now`` to n + RTO, n + 2 RTO and so on, RETX_LIMIT times, and
@@ -244,7 +244,7 @@ A tick that arrives while the shard is still handling the buckets of the
 previous one is held, and taken when that work ends. A tick that arrives
 while one is already held is dropped and counted (``OVERRUN``), and ``now``
 does not advance for it. While due entries wait, at most three requests
-issue between two operations on due entries, whatever the request load.
+issue between two sweep operations, whatever the request load.
 
 4.5 Ordering
 ------------
@@ -332,9 +332,9 @@ entry's later retransmits one tick period later, as it does for every entry.
 
 The wheel slot at which the entry was due before still holds its bucket.
 When that slot is swept, the entry is not due there and nothing is sent for
-it, so the renewal costs one sweep operation but no result. The exception is
-a renewal in the same tick as the entry's insert, last retransmit or last
-renewal. The old and the new slot are then the same, and that slot's sweep
+it, so the renewal costs one or two sweep operations but no result. The
+exception is a renewal in the same tick as the entry's insert, last
+retransmit or last renewal. The old and the new slot are then the same, and that slot's sweep
 retransmits the renewed entry with retries 1 and the new irs, as its new
 timer requires.
 
@@ -541,7 +541,9 @@ Port                       Dir    Description
 ``cfg_isn_key[63:0]``      in     ISN key S
 ``cfg_rto[5:0]``           in     RTO
 ``cfg_retx_limit[2:0]``    in     RETX_LIMIT
-``cfg_clear``              in     one-cycle pulse, clear the tables
+``cfg_clear``              in     one-cycle pulse, clear the tables. A pulse
+                                  during a clear starts a second clear when
+                                  the first ends.
 ``status_ready``           out    tables cleared, requests can be taken
 ``status_idle``            out    queues, pipeline, sweep work and held tick empty
 ``evt_insert``             out    one-cycle event pulses, one per counted event

@@ -204,8 +204,9 @@ Cover points make sure that the checked states include a duplicate SYN, an
 eviction, an ACK that misses, a retransmit, an expiry, a sweep operation that
 finds no due way, a bucket kept for a second due way, the fourth slot given to
 the sweep, an issue held by the result queue, a held tick waiting for a tick
-operation, a forwarded bucket, a wheel word forwarded to a tick operation and
-a wheel word forwarded between buckets.
+operation, a tick operation issued without room for a result, a forwarded
+bucket, a wheel word forwarded to a tick operation and a wheel word forwarded
+between buckets.
 
 4 Results
 =========
@@ -217,10 +218,10 @@ check and varied by up to half between runs on this host.
 ============================  ===========  ============  =========  ========
 Model                         States       Rules fired   Time (s)   Result
 ============================  ===========  ============  =========  ========
-messages, default             599,397      4,538,336     47         pass
-messages, restart             484,893      3,241,501     25         pass
-pipeline, RTO 1               1,393,676    5,174,988     69         pass
-pipeline, RTO 2, limit 1      3,950,200    14,580,578    198        pass
+messages, default             599,397      4,538,336     52         pass
+messages, restart             484,893      3,241,501     27         pass
+pipeline, RTO 1               1,441,284    5,368,028     91         pass
+pipeline, RTO 2, limit 1      4,112,732    15,226,614    253        pass
 ============================  ===========  ============  =========  ========
 
 The pipeline model must fail when the forward is removed. With
@@ -276,16 +277,18 @@ gives.
        issue. S3 handles the lowest due way and clears the bucket when no other
        due way is left. The sweep operation issued before that clear names the
        bucket again, finds no due way, writes no change and makes no result, so
-       a bucket with k due ways can take k + 1 sweep operations.
+       a bucket with k due ways can take k + 1 sweep operations, and a bucket
+       with none two, when sweep operations issue back to back.
      - none
    * - 7
      - A tick operation may issue while such a sweep operation is in flight.
        The writes complete in issue order, so its clear lands before the load.
      - none
    * - 8
-     - An operation issues only while the result queue has room for a result
-       from it and from the operation in flight, whatever their kinds, a tick
-       operation included.
+     - A request or sweep operation issues only while the result queue has
+       room for a result from it and from a request or sweep operation in
+       flight, whether or not they make one. A tick operation makes no result
+       and issues without room in the result queue.
      - C5
    * - 9
      - Requests issued while the sweep register holds a bucket are counted.
@@ -311,8 +314,9 @@ gives.
        specification alters this.
      - none
 
-Rule 6 adds up to one sweep operation per due bucket to the sweep load that
-section 3.4 of the Asyut-SYNC specification derives.
+Rule 6 adds up to one sweep operation per due bucket, and up to two per
+bucket with none, to the sweep load that section 3.4 of the Asyut-SYNC
+specification derives.
 
 6 Counterexamples and bench tests
 =================================
@@ -354,12 +358,12 @@ rules fired and times are those of the failing run.
        the slot after the first, before the first has loaded the sweep
        register. The second load overwrites the first, and the SYN's entry is
        lost.
-     - 1,106 states, 2,378 rules, 0.018 s
+     - 689 states, 1,329 rules, 0.011 s
    * - C5
      - room for its own result only
      - Three SYNs issue back to back while the merge takes no result, and the
        third result finds the queue full.
-     - 914 states, 1,731 rules, 0.016 s
+     - 915 states, 1,731 rules, 0.018 s
    * - C6
      - tag word not forwarded
      - Two copies of one SYN issue in consecutive slots, and the second inserts

@@ -395,21 +395,23 @@ register is empty and no tick operation is in flight, and is then taken ahead
 of requests. A second tick that arrives while one is held is dropped and
 counted as an overrun. S3 clears a bucket from the sweep register when no
 other due way is left in it, so the sweep operation issued just before that
-clear names the bucket again, finds nothing and makes no result. A bucket
-with k due ways can thus take k + 1 operations. A tick operation may issue
-while such an empty operation is in flight, because writes complete in order.
+clear names the bucket again, finds nothing and makes no result. A bucket with
+k due ways can thus take k + 1 operations, and a bucket with none two, when
+sweep operations issue back to back. A tick operation may issue while such an
+empty operation is in flight, because writes complete in order.
 
 Whenever sweep work waits, a counter of requests issued since the last sweep
 operation gives the next slot to the sweep after three, so that a flood on one
 shard cannot stop its timers. A slot in which nothing issues does not count.
 Issue needs room in the result queue for the new operation and the one in
-flight, a tick operation included. The sweep of a shard whose request queue
-never empties advances at one operation in eight cycles, within the tick that
-found its entries, and no tick is dropped while each tick's sweep needs at
-most TICK_PERIOD / 8 operations, counting the extra operation per bucket.
-Where the result credits limit issue to one operation in three cycles, as in
-columns 0 and 3 under a flood whose requests all make results, the sweep gets
-one operation in twelve cycles, and the bound is TICK_PERIOD / 12.
+flight. A tick operation makes no result and issues without room in the result
+queue. The sweep of a shard whose request queue never empties advances at one
+operation in eight cycles, within the tick that found its entries, and no tick
+is dropped while each tick's sweep needs at most TICK_PERIOD / 8 operations,
+counting the extra operations per bucket. Where the result credits limit issue
+to one operation in three cycles, as in columns 0 and 3 under a flood whose
+requests all make results, the sweep gets one operation in twelve cycles, and
+the bound is TICK_PERIOD / 12.
 
 3.5 Entries, queues and clear
 -----------------------------
@@ -418,16 +420,17 @@ The age field holds the insertion order of the bucket's valid ways. It is
 compacted on every write, so it never exceeds ``WAYS`` - 1 and never wraps.
 
 The request queue has eight entries, one per request credit, with a bypass to
-issue. The result queue has four entries. A shard issues an operation only
-while its result queue can take a result from that operation and from the one
-in flight. The four entries cover those two and two results waiting for result
-credits.
+issue. The result queue has four entries. A shard issues a request or sweep
+operation only while its result queue can take a result from that operation
+and from the one in flight. The four entries cover those two and two results
+waiting for result credits.
 
 After reset, and on each ``cfg_clear`` pulse, the shard writes zero to every
-tag and wheel word, one word of each SRAM per cycle, which takes 256 cycles. It
-also clears its sweep register and held tick and sets ``now`` to 0. It then
-raises ``status_ready``. The record SRAMs need no clear because the tag's valid
-bit covers them.
+tag and wheel word, one word of each SRAM per cycle, which takes 256 cycles.
+It also clears its sweep register and held tick and sets ``now`` to 0. It then
+raises ``status_ready``. A pulse during a clear starts a second clear when the
+first ends, and ``status_ready`` rises after the second. The record SRAMs need
+no clear because the tag's valid bit covers them.
 
 4 Configuration, resets and mode changes
 ========================================

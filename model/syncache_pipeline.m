@@ -369,29 +369,36 @@ begin
   return BUCKETS;
 end;
 
--- The operation in flight was issued one slot before and writes one edge
--- after this issue. A tick operation in flight has not yet loaded the sweep
--- register, so a held tick waits for it.
-function choose() : issue_choice;
+-- A request or sweep operation holds a place in the result queue from issue,
+-- whether or not it makes a result. A tick operation holds none.
+function result_room() : boolean;
 var
   needed : 1..2;
 begin
   needed := 1;
-  if in_flight.kind != IDLE then
+  if in_flight.kind != IDLE & in_flight.kind != TICK then
     needed := 2;
   endif;
-  if RESULTS - queue_fill < needed then
-    return NOTHING;
-  endif;
+  return RESULTS - queue_fill >= needed;
+end;
 
+-- The operation in flight was issued one slot before and writes one edge
+-- after this issue. A tick operation in flight has not yet loaded the sweep
+-- register, so a held tick waits for it. A tick operation makes no result,
+-- so it issues without room in the result queue.
+function choose() : issue_choice;
+begin
   if first_bucket(shard.sweep) = BUCKETS then
     if tick_held & in_flight.kind != TICK then
       return TICK_OP;
     endif;
   elsif !req_pending | fair = FAIR_SLOT then
-    return SWEEP_OP;
+    if result_room() then
+      return SWEEP_OP;
+    endif;
+    return NOTHING;
   endif;
-  if req_pending then
+  if req_pending & result_room() then
     return REQUEST;
   endif;
   return NOTHING;
@@ -408,6 +415,8 @@ begin
     choice = NOTHING & (req_pending | first_bucket(shard.sweep) != BUCKETS);
   cover "held tick waits for a tick operation"
     choice != TICK_OP & tick_held & first_bucket(shard.sweep) = BUCKETS & in_flight.kind = TICK;
+  cover "tick operation issues without result room"
+    choice = TICK_OP & !result_room();
 
   -- requests passed over while sweep work waits
   if first_bucket(shard.sweep) = BUCKETS | choice = SWEEP_OP then
