@@ -327,9 +327,10 @@ Reset        Sequence
              ``rx_ready`` rises. The APB registers keep their values. While the
              core is in reset, STATUS.CORE_RESET is 1 and a counter read ends
              with PSLVERR.
-``presetn``  Every register returns to its reset value, so ENABLE becomes 0.
-             ``apb_pready`` is 0 from the third ``pclk`` edge after ``presetn``
-             falls until the logic leaves reset. The core sees ENABLE fall,
+``presetn``  Every register except the counters, which only ``rst_n`` clears,
+             returns to its reset value, so ENABLE becomes 0. ``apb_pready`` is
+             0 from the third ``pclk`` edge after ``presetn`` falls until the
+             logic leaves reset. The core sees ENABLE fall,
              ``rx_ready`` falls within 3 cycles of ``pclk`` and 4 of ``clk``,
              and the work in flight finishes with the old configuration. The
              next enable clears the tables.

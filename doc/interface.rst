@@ -292,11 +292,14 @@ later promotions.
 --------------------------
 
 The design accepts one descriptor per cycle under uniformly hashed traffic
-while both egress links are ready. A descriptor that meets no other traffic
-reaches its egress port, valid, within 16 cycles of its transfer on the parser
-link. The latency depends on the shard's column and lies between 11 and 14
-cycles. ``rx_ready`` is 0 while the design is not active (section 5.3) and when
-the shard that the next descriptor needs has no room.
+while both egress links are ready. The rate is exact when each eight
+consecutive descriptors reach different shards. With random tuples a rare
+burst of requests to one shard holds ``rx_ready`` low for a cycle. A
+descriptor that meets no other traffic reaches its egress port, valid, within
+16 cycles of its transfer on the parser link. The latency depends on the
+shard's column and lies between 11 and 14 cycles. ``rx_ready`` is 0 while the
+design is not active (section 5.3) and when the shard that the next descriptor
+needs has no room.
 
 4.7 Late change
 ---------------
@@ -499,11 +502,14 @@ Reset         What it does
               configuration and becomes ACTIVE, without software action.
               The APB registers keep their values. While the core is in reset,
               STATUS.CORE_RESET is 1 and a counter read ends with PSLVERR.
-              Other APB accesses proceed.
-``presetn``   Resets the APB domain: every register of section 5 returns to its
-              reset value, so ENABLE becomes 0. The core sees ENABLE fall and
+              STATUS.IDLE is 1 during the reset, and after it while ENABLE is
+              0, so configuration writes are accepted. Other APB accesses
+              proceed.
+``presetn``   Resets the APB domain: every register of section 5 except the
+              counters, which only ``rst_n`` clears, returns to its reset
+              value, so ENABLE becomes 0. The core sees ENABLE fall and
               behaves as in section 5.3, finishing what is in flight with its
-              old copy. The next enable clears the tables. The registers
+              old copy. The next enable clears the tables. These registers
               take their reset values, and ``apb_pready`` is 0, from the
               third rising edge of ``pclk`` after ``presetn`` falls until
               the logic leaves reset, so ``rx_ready`` falls within 3 cycles
