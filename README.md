@@ -53,15 +53,18 @@ each level.
 | Hold buffers, top | 9,437 | 2,770 | at most 5,000 |
 | Slew and timing repair buffers, top | 27,725 | 18,207 | at most 20,000 |
 | Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 437 | 0 / 0 (missed) |
-| Setup at SS, shard / changed shard / top (ps) | +65.7 / +19.6 / +27.8 | +101.5 / +26.1 / +18.8 | changed shard +19.6 (met), top +40.9 (missed) |
-| Hold at FF, shard / changed shard / top (ps) | +7.1 / +5.4 / +13.1 | +10.5 / +10.1 / +12.0 | met |
-| Flat timing, setup at SS / hold at FF (ps) | +3.2 / +6.8 | +16.4 / +2.7 | +9.2 (met) / met |
+| Setup at SS, shard / changed shard / top (ps, estimate) | +65.7 / +19.6 / +27.8 | +101.5 / +26.1 / +18.8 | changed shard +19.6 (met), top +40.9 (missed) |
+| Hold at FF, shard / changed shard / top (ps, estimate) | +7.1 / +5.4 / +13.1 | +10.5 / +10.1 / +12.0 | met |
+| Flat timing, setup at SS / hold at FF (ps, estimate) | +3.2 / +6.8 | +16.4 / +2.7 | +9.2 (met) / met |
 | Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 593.24 | reported |
 | IR drop, shard / top (VDD) | 0.45% / 1.28% | 0.35% / 1.29% | 1% / 2% |
 | Port skew, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | at most 50 |
 | Cell area, top alone (um2) | 9,349 | 8,374 | reported |
 | Placed cells, design, fill and macros aside | 339,948 | 295,723 | reported |
 | DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on default and two draws a level |
+
+Setup, hold and flat timing figures are estimates, because the SRAMs'
+timing models are typical only (Asyut-SYNC specification, section 3.1).
 
 The release 1.1 figures come from the sign-off reports of the first
 release run (`build/signoff/*/report.json`), `make cells` and the flat
@@ -75,9 +78,9 @@ so the pre-change design stays buildable from committed files.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 ns | changed shard +26.1 ps, top +18.8 ps setup at SS | r15 |
-| Hold | 0 ps | changed shard +10.1 ps, top +12.0 ps at FF | r15 |
-| Flat timing, top with eight shards | met | setup +16.4 ps at SS, hold +2.7 ps at FF | r15 |
+| Clock | 1.0 ns | changed shard +26.1 ps, top +18.8 ps setup at SS (estimate) | r15 |
+| Hold | 0 ps | changed shard +10.1 ps, top +12.0 ps at FF (estimate) | r15 |
+| Flat timing, top with eight shards | met | setup +16.4 ps at SS, hold +2.7 ps at FF (estimate) | r15 |
 | Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r15 |
 | Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r15 |
 | Shard cells | at most 48,000 | 18,057 logic, 27,349 placed | r15 |
