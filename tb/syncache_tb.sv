@@ -2012,6 +2012,58 @@ module syncache_tb;
       synack_mode = READY_ALWAYS;
       poll_idle(round % 2);
     end
+
+    dr4_disable_race();
+  endtask
+
+  // ENABLE cleared as ACTIVE rises, after a configuration write. Wherever
+  // rx_ready rose, the copy was taken and nothing was written since, so the
+  // next enable must keep every entry made before the disable, and each
+  // ACK then promotes.
+  task automatic dr4_disable_race();
+    descriptor_t syn [$];
+    longint      written;
+    longint      rise;
+    int          taken;
+    int          rounds_taken;
+    configure(0, 4, 3);
+    apb_write(REG_CTRL, 32'h1);
+    written = cycle;
+    wait_active();
+    rise = cycle - written;
+    apb_write(REG_CTRL, 32'h0);
+    wait_idle();
+
+    rounds_taken = 0;
+    for (int offset = -40; offset <= 0; offset += 4) begin
+      apb_write(REG_RETX_LIMIT, 32'(rng.below(8)));
+      apb_write(REG_CTRL, 32'h1);
+      written = cycle;
+      syn.delete();
+      for (int i = 0; i < 24; i++) begin
+        syn.push_back(syn_for(i % SHARDS, rng.below(BUCKETS)));
+        send(syn[i], 1'b0);
+      end
+      wait_until(written + rise + longint'(offset));
+      apb_write(REG_CTRL, 32'h0);
+      wait_idle();
+      taken = 24 - send_queue.size() - int'(rx_holding);
+      if (taken > 0)
+        rounds_taken++;
+
+      // The entries made before the disable promote after the next enable
+      enable();
+      while (send_queue.size() > 0 || rx_holding)
+        @(posedge clk);
+      for (int i = 0; i < 24; i++)
+        send(ack_for(syn[i]), 1'b0);
+      wait_drained();
+      apb_write(REG_CTRL, 32'h0);
+      wait_idle();
+    end
+    $display("%0d of 11 rounds took descriptors before the disable", rounds_taken);
+    if (rounds_taken == 0)
+      fail("no round took a descriptor before the disable");
   endtask
 
   // STATUS read in every second pclk cycle until IDLE with nothing outstanding
