@@ -77,6 +77,7 @@ wire [191:1] apb_hash_key;
 wire [63:0]  apb_isn_key;
 wire         core_idle;
 wire         core_active;
+wire         core_copy_used;
 wire         counter_request;
 wire [3:0]   counter_index;
 wire         counter_acknowledge;
@@ -103,6 +104,7 @@ syncache_apb u_apb (
     .isn_key             (apb_isn_key),
     .core_idle           (core_idle),
     .core_active         (core_active),
+    .core_copy_used      (core_copy_used),
     .core_rst_n          (core_rst_n),
     .counter_request     (counter_request),
     .counter_index       (counter_index),
@@ -147,7 +149,8 @@ syncache_control u_control (
     .accept         (accept),
     .active         (core_active),
     .idle           (core_idle),
-    .clear          (clear)
+    .clear          (clear),
+    .copy_used      (core_copy_used)
 );
 
 syncache_tick_generator u_tick_generator (

@@ -26,6 +26,7 @@ module syncache_apb (
 
     input  wire         core_idle,
     input  wire         core_active,
+    input  wire         core_copy_used,
     input  wire         core_rst_n,
 
     output reg          counter_request,
@@ -45,13 +46,14 @@ localparam [2:0]  RETX_LIMIT_RESET  = 3'd3;
 
 wire idle_sync;
 wire active_sync;
+wire copy_used_sync;
 wire core_rst_n_sync;
 wire acknowledge_sync;
 
-syncache_synchronizer #(.WIDTH(3)) u_status_sync (
+syncache_synchronizer #(.WIDTH(4)) u_status_sync (
     .clk (pclk),
-    .d   ({core_rst_n, core_active, core_idle}),
-    .q   ({core_rst_n_sync, active_sync, idle_sync})
+    .d   ({core_rst_n, core_active, core_idle, core_copy_used}),
+    .q   ({core_rst_n_sync, active_sync, idle_sync, copy_used_sync})
 );
 
 syncache_synchronizer #(.WIDTH(1)) u_acknowledge_sync (
@@ -156,24 +158,36 @@ end
 // Control and small registers
 // ===========================================================================
 
-reg active_seen;
+reg copy_used_seen;
+reg enabled_since_reset;
+
+// A copy that raised ACTIVE clears the flag, whatever ENABLE is by then. A
+// use that was still in the synchronizer at an APB reset is ignored until
+// ENABLE is written 1 again. A configuration write is accepted only with
+// IDLE, which the core raises at least two clk cycles after copy_used, so
+// such a write completes no earlier than the pclk edge that sees the use,
+// and then wins.
+wire copy_used_rise = copy_used_sync & ~copy_used_seen;
 
 always @(posedge pclk) begin
     if (!preset_n) begin
-        enable      <= 1'b0;
-        dirty       <= 1'b1;
-        rto         <= RTO_RESET;
-        retx_limit  <= RETX_LIMIT_RESET;
-        active_seen <= 1'b0;
+        enable              <= 1'b0;
+        dirty               <= 1'b1;
+        rto                 <= RTO_RESET;
+        retx_limit          <= RETX_LIMIT_RESET;
+        copy_used_seen      <= 1'b0;
+        enabled_since_reset <= 1'b0;
     end else begin
-        active_seen <= active_sync;
+        copy_used_seen <= copy_used_sync;
         if (ctrl_write) begin
             enable <= pwdata[0];
         end
-        // A rise of ACTIVE while enabled means the core holds the current copy
+        if (ctrl_write & pwdata[0]) begin
+            enabled_since_reset <= 1'b1;
+        end
         if (config_write) begin
             dirty <= 1'b1;
-        end else if (enable & active_sync & ~active_seen) begin
+        end else if (copy_used_rise & enabled_since_reset) begin
             dirty <= 1'b0;
         end
         if (config_write & is_rto) begin

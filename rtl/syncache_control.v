@@ -30,7 +30,8 @@ module syncache_control (
     output wire         accept,
     output reg          active,
     output reg          idle,
-    output reg          clear
+    output reg          clear,
+    output reg          copy_used
 );
 
 localparam [2:0] STATE_OFF     = 3'd0;
@@ -210,6 +211,23 @@ always @(posedge clk) begin
         end else if (quiet != 3'd0) begin
             quiet <= quiet - 3'd1;
         end
+    end
+end
+
+// ===========================================================================
+// Copy used
+// ===========================================================================
+
+// Rises with ACTIVE and stays high until the next copy. That copy needs
+// ENABLE written 0 and then 1, so the level lasts at least two pclk cycles
+// and APB sees every copy that raised ACTIVE, even for a single clk cycle.
+always @(posedge clk) begin
+    if (!rst_n) begin
+        copy_used <= 1'b0;
+    end else if (copy_load) begin
+        copy_used <= 1'b0;
+    end else if ((state_next == STATE_ON) & (state != STATE_ON)) begin
+        copy_used <= 1'b1;
     end
 end
 
