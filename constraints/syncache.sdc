@@ -27,13 +27,14 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Mode
 # ===========================================================================
 
-# Scan enable and test mode are held in each sign-off mode. Layout holds
-# only scan_mode, which gates the chain ends at the ports, and leaves scan_en
-# free so that one database closes both modes.
+# Func holds both scan controls at 0. Shift holds only scan_mode, so that
+# scan_en is timed into every scan flop and clock gate, where it switches
+# between shift and capture. Layout holds only scan_mode, which gates the
+# chain ends at the ports, so that one database closes both modes.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    set_case_analysis 1 [get_ports scan_mode]
 } else {
     set_case_analysis 0 [get_ports scan_mode]
 }
@@ -100,34 +101,36 @@ set_output_delay {*}$core_outside -min [expr {-$link_output_hold_margin}] [get_p
 # Scan ports
 # ===========================================================================
 
-# Scan ports share the west edge with the parser link and take its budget.
-# Chain 11 holds the pclk flops, so its ends count from pclk.
-set scan_core_inputs  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+# Scan ports have 4 ns outside the die in shift. Func and layout time the
+# scan data ports at the core period with the parser link's 400 ps, which
+# leaves less inside than shift. Chain 11 holds the pclk flops, so its ends
+# count from pclk.
+set scan_data_outside [expr {$sdc_mode eq "shift" ? 4000 : 400}]
+set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
                                   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set scan_apb_outside  [at_mean_arrival pclk]
 
-set_input_delay  {*}$core_outside     -max 400 $scan_core_inputs
-set_input_delay  {*}$core_outside     -min 0   $scan_core_inputs
-set_output_delay {*}$core_outside     -max 400 $scan_core_outputs
-set_output_delay {*}$core_outside     -min 0   $scan_core_outputs
+set_input_delay  {*}$core_outside     -max 4000 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside     -min 0    [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_outside     -max $scan_data_outside $scan_core_inputs
+set_output_delay {*}$core_outside     -max $scan_data_outside $scan_core_outputs
+set_output_delay {*}$core_outside     -min 0                  $scan_core_outputs
 # The core scan data inputs take the links' hold margin in layout's repair
 # pass (zero otherwise), as the link inputs do
-set_input_delay  {*}$core_outside     -min [expr {-$link_hold_margin}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
-                                      scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_input_delay  {*}$scan_apb_outside -max 400 [get_ports {scan_in[11]}]
-set_input_delay  {*}$scan_apb_outside -min 0   [get_ports {scan_in[11]}]
-set_output_delay {*}$scan_apb_outside -max 400 [get_ports {scan_out[11]}]
-set_output_delay {*}$scan_apb_outside -min 0   [get_ports {scan_out[11]}]
+set_input_delay  {*}$core_outside     -min [expr {-$link_hold_margin}] $scan_core_inputs
+set_input_delay  {*}$scan_apb_outside -max $scan_data_outside [get_ports {scan_in[11]}]
+set_input_delay  {*}$scan_apb_outside -min 0                  [get_ports {scan_in[11]}]
+set_output_delay {*}$scan_apb_outside -max $scan_data_outside [get_ports {scan_out[11]}]
+set_output_delay {*}$scan_apb_outside -min 0                  [get_ports {scan_out[11]}]
 
-# Layout alone leaves scan_en free, so that shift paths get hold repair. It
-# changes only in shift, where both clocks run at 10 ns, so its setup there
-# gets ten core cycles. Sign-off holds it at 0 in func and times it at 10 ns
-# in shift, so neither mode sees these lines. Its setup into chain 11, on
-# pclk, is left to that shift timing: the multicycle counts core cycles and
-# the pclk synchronizers' crossing bounds would otherwise claim the path,
-# while its hold to pclk stays checked at the common edge.
+# Layout alone leaves scan_en free with a 1 ns core clock. scan_en changes
+# only in shift, where both clocks run at 10 ns, so its setup gets ten core
+# cycles, which leaves the 6 ns that shift gives it inside the die. Its setup
+# into chain 11, on pclk, is left to the shift timing of sign-off: the
+# multicycle counts core cycles. Its hold to both clocks stays checked at the
+# common edge.
 if {$sdc_mode eq "layout"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]
@@ -194,14 +197,17 @@ set_false_path -hold -from [get_clocks pclk] -to [get_cells u_counters.snapshot*
 # Crossings from clk to pclk
 # ===========================================================================
 
+# Each bound ends at the D pin, so that scan_en's paths to the scan enables
+# of these flops are timed in shift like those of every other pclk flop.
+
 # Core reset, active and idle status into their synchronizer
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.u_status_sync.meta*]
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.u_status_sync.meta*]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_pins u_apb.u_status_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb.u_status_sync.meta*/D]
 
 # Counter read acknowledge into its synchronizer
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.u_acknowledge_sync.meta*]
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.u_acknowledge_sync.meta*]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_pins u_apb.u_acknowledge_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb.u_acknowledge_sync.meta*/D]
 
 # Counter snapshot, loaded with the acknowledge and held until the next read
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_cells u_apb.prdata*]
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb.prdata*]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_pins u_apb.prdata*/D]
+set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb.prdata*/D]

@@ -26,12 +26,14 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # ===========================================================================
 
-# Scan enable and test mode are held in each sign-off mode. Layout leaves
-# them free so that one database closes both modes.
+# Func holds both scan controls at 0. Shift holds only scan_mode, so that
+# scan_en is timed into every scan flop and clock gate, where it switches
+# between shift and capture. Layout leaves both free so that one database
+# closes both modes.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # ===========================================================================
@@ -73,10 +75,11 @@ set_input_delay  {*}$outside -min 0   $shard_inputs
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
 
-# Layout alone leaves scan_en free, so that shift paths get hold repair. It
-# changes only in shift, where the clock runs at 10 ns, so its setup there
-# gets ten cycles. Sign-off holds it at 0 in func and times it at 10 ns in
-# shift, so neither mode sees these two lines.
+# Layout alone leaves scan_en free with a 1 ns clock, so that shift paths get
+# hold repair. It changes only in shift, where the clock runs at 10 ns, so
+# its setup gets ten cycles, as shift's sign-off times it. Its hold stays at
+# the common edge. Sign-off holds it at 0 in func and times it at 10 ns in
+# shift, so neither mode needs these two lines.
 if {$sdc_mode eq "layout"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]

@@ -44,10 +44,18 @@ slow    = "build/syncache_shard_eco/views/syncache_shard_slow.lib"
 typical = "build/syncache_shard_eco/views/syncache_shard_typical.lib"
 fast    = "build/syncache_shard_eco/views/syncache_shard_fast.lib"
 
-# Scan ports share the west edge and the budget of the parser link
+# Scan ports have 4 ns outside the die in shift. In func, where scan_en
+# and scan_mode are held at 0, the scan data ports keep the parser link's
+# budget.
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
@@ -204,8 +212,8 @@ reason = "ENABLE and the counter read request toggle, each held until the core a
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_control.active*", "u_control.idle*", "u_core_reset.delayed_second*", "u_counters.acknowledge*"]
-reason = "core status and the counter read acknowledge, each held until APB has seen it"
+from   = ["u_control.active*", "u_control.idle*", "u_control.copy_used*", "u_core_reset.delayed_second*", "u_counters.acknowledge*"]
+reason = "core status, the use of a copy and the counter read acknowledge, each held until APB has seen it"
 
 # Words held while a synchronized signal qualifies them
 [[crossing]]
