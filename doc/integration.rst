@@ -193,8 +193,8 @@ Promotion link  ``promo_valid``, ``promo_ready``,              514    east      
 SYN-ACK link    ``synack_valid``, ``synack_ready``,            514    east          clk      0.550
                 ``synack_data``
 APB             ``apb_`` ports                                 81     west          pclk     4.0
-Scan control    ``scan_en``, ``scan_mode``                     2      west          clk      0.400
-Scan chains     ``scan_in[11:0]``, ``scan_out[11:0]``          24     west          clk      0.400
+Scan control    ``scan_en``, ``scan_mode``                     2      west          clk      4.0
+Scan chains     ``scan_in[11:0]``, ``scan_out[11:0]``          24     west          clk      4.0
 ==============  =============================================  =====  ============  =======  ==========
 
 Each scan chain's pair of pins has its own 10 um share of the spine's west
@@ -202,8 +202,9 @@ edge, from south to north chains 4 to 7 (through the south row of shards),
 8 to 11 (the top's own) and 0 to 3 (through the north row). The ends of
 chain 11 count from ``pclk``.
 
-Each delay holds from 0 for hold to the value given for setup, in both
-modes. It counts from the mean clock arrival at the top's registers, not
+Each delay holds from 0 for hold to the value given for setup. The links and
+APB have it in both modes, and the scan ports in mode ``shift``, where they
+are used. In ``func`` the scan controls are held at 0. It counts from the mean clock arrival at the top's registers, not
 from the clock pin, so the chip's registers that face these ports must see
 their clock as late as the top's registers do. The top's clock latency at
 SS is 766 ps (r15).
@@ -220,7 +221,8 @@ Item                       Value
 ``clk``                    1.000 ns in mode ``func``, 10.0 ns in ``shift``
 ``pclk``                   10.0 ns in both modes, asynchronous to ``clk``
 Modes                      ``func`` with ``scan_en`` and ``scan_mode`` at 0,
-                           ``shift`` with both at 1
+                           ``shift`` with ``scan_mode`` at 1 and ``scan_en``
+                           timed
 Uncertainty                30 ps setup, 8 ps hold
 On-chip variation          5% early and late, on cells and nets
 Setup corner               slow (section 8)

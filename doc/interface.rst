@@ -74,7 +74,8 @@ Reserved input bits are ignored. Reserved output bits are 0.
 -----------------------
 
 The delays outside the die that the design is built for are given below. Each
-holds for every signal of the link, in both directions.
+holds for every signal of the link, in both directions. The scan ports have
+theirs in mode ``shift``, and the ends of chain 11 count from ``pclk``.
 
 ==================  ===========  ============
 Interface           Clock        Delay (ns)
@@ -83,6 +84,7 @@ Parser link         ``clk``      0.400
 Promotion link      ``clk``      0.450
 SYN-ACK link        ``clk``      0.550
 APB                 ``pclk``     4.0
+Scan ports          ``clk``      4.0
 ==================  ===========  ============
 
 3 Formats
@@ -460,8 +462,8 @@ any time.
 The core works on its own copy of the configuration. When ENABLE is set, the
 core waits until it is idle, takes the copy, and sets STATUS.ACTIVE. If any
 configuration register was written, or the APB domain was reset, since the
-last copy, every tag and wheel word is cleared first, as after a core reset,
-and ``now`` returns to 0. ``rx_ready`` rises once ACTIVE is 1 and every shard
+last copy that set ACTIVE, every tag and wheel word is cleared first, as after
+a core reset, and ``now`` returns to 0. ``rx_ready`` rises once ACTIVE is 1 and every shard
 is ready.
 
 When ENABLE is cleared, ``rx_ready`` falls within 4 cycles of ``clk`` after
@@ -627,9 +629,10 @@ keeps 400 ps between each port and its register, uncertainty included.
 8 Scan
 ======
 
-In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``scan_mode``
-at 1. Every flip-flop except those of the reset synchronizers is a scan
-flip-flop, and every clock gate is open while ``scan_en`` is 1. The top has
+In mode ``shift`` both clocks run at 10 ns with ``scan_mode`` at 1, and
+``scan_en`` is 1 while the chains shift and 0 for a capture cycle. Every
+flip-flop except those of the reset synchronizers is a scan flip-flop, and
+every clock gate is open while ``scan_en`` is 1. The top has
 twelve chains. Chain i, for i from 0 to 7, runs from ``scan_in[i]`` through
 the four chains of shard i, in order, to ``scan_out[i]``. Chains 8 to 11 hold
 the top's own flip-flops. A chain inverts its data at each ASAP7 scan

@@ -45,7 +45,7 @@ Partition          ``syncache_shard``    instances ``u_shard0`` to ``u_shard7``
 Core clock         ``clk``               1.000 ns in mode ``func``
 APB clock          ``pclk``              10.0 ns in mode ``func``, asynchronous to ``clk``
 Modes              ``func``, ``shift``   in ``shift`` both clocks run at 10.0 ns with
-                                         ``scan_en`` and ``scan_mode`` at 1
+                                         ``scan_mode`` at 1, and ``scan_en`` is timed
 Core reset         ``rst_n``             active low, core domain
 APB reset          ``presetn``           active low, APB domain
 Ways per bucket    ``WAYS``              4 planned, 2 to 4 accepted, 2,048 entries a way
@@ -490,8 +490,15 @@ cannot rise before edge L+8, and such a copy is always abandoned, with four
 cycles of margin.
 
 The dirty flag lives in the APB domain. It is set by every accepted
-configuration write and by the APB reset, and cleared when ACTIVE, synchronized
-into ``pclk``, rises while ENABLE is 1.
+configuration write and by the APB reset, and cleared by every copy that
+raises ACTIVE, even for a single cycle and whatever ENABLE is by then. The
+core reports such a copy on a level that rises with ACTIVE and falls at the
+next copy. The next copy needs ENABLE written 0 and then 1, so the level
+lasts at least two ``pclk`` cycles, and its rise, synchronized into ``pclk``,
+clears the flag once ENABLE has been written 1 since the APB reset. IDLE rises
+at least two ``clk`` cycles after that level, so a configuration write accepted
+after the copy completes no earlier than the ``pclk`` edge that sees the use,
+and the write then keeps the flag set.
 
 4.2 Disable
 -----------
@@ -821,7 +828,9 @@ The ``pclk`` flip-flops have a chain of their own, so that no chain crosses
 between the two clocks. The stages of a synchronizer are stitched in order, so
 a first stage feeds only its second stage and no chain ends on a first stage.
 Chains are stitched by location after the first global placement. ``scan_en``
-is distributed by a buffer tree in each level.
+is distributed by a buffer tree in each level, and mode ``shift`` times it into
+every scan flip-flop and clock gate, because it switches them between shift and
+capture.
 
 9 Timing budgets
 ================
@@ -931,7 +940,11 @@ dr3                  one SYN tuple every cycle over several ticks, other entries
                      that shard retransmit, overrun counter at 0, and no tick
                      dropped after a core reset that followed a full wheel slot
 dr4                  disable under backpressure, key write refused until idle, new
-                     keys, old ACKs miss and are counted, new handshakes complete
+                     keys, old ACKs miss and are counted, new handshakes complete,
+                     and ENABLE cleared at every fourth cycle up to the rise of
+                     ``rx_ready`` after a configuration write, after which the
+                     next enable keeps every entry made before the disable and
+                     each ACK promotes
 dr5                  a bucket filled over more than 64 ticks evicts its oldest entry,
                      and in every shard expiries beside valid ways leave their
                      fingerprints and age order, so that an ACK and an eviction
