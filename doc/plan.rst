@@ -254,8 +254,8 @@ A renewal of the late change (section 12) schedules its entry and sends a
 SYN-ACK request as an insert does. Every SYN is either inserted or a
 duplicate, so inserts and renewals together stay within 0.125 per cycle, and
 the sweep and link loads above hold. The bit that an earlier write left in a
-renewed entry's old slot still takes its sweep operation, which is counted
-against that write. A renewal returns the retransmit count to 0, so an entry
+renewed entry's old slot still takes one or two sweep operations (section
+3.4), which are counted against that write. A renewal returns the retransmit count to 0, so an entry
 that is renewed again and again can be retransmitted more than RETX_LIMIT
 times in all, but never more than once in RTO ticks. Unlike an eviction, a
 renewal frees no way and keeps its entry's age, so renewals add nothing to
