@@ -26,7 +26,7 @@ sign-off runs of section 9. Release 1.0.1's are those of run r12.
 
 Cause. The repair on global routes of run r13 inserted 10,452 buffers, and
 placement 1,291, for nets into or over the shards that "need sharper
-edges" (RSZ-9972): laypnr buffers such nets against switching neighbours
+edges": the layout tool buffers such nets against switching neighbours
 by default. No limit of the specification and no sign-off check asks for
 it.
 
@@ -161,10 +161,10 @@ Change                                      Result
 ==========================================  ==========================================================
 Partial blockage (6 um, 50%) in the tag     Shard overflow 2 -> 2 edges, usage at the worst edge
 and wheel SRAMs' channel (build 1)          14 -> 16 of 14; taken out
-``-routability_driven`` at placement        No change at either level: laypnr judges congestion from
+``-routability_driven`` at placement        No change at either level: the placer judges congestion from
                                             global routes by default
 100 congestion rounds for global routing    No change: the router ends its rounds once every edge over
-                                            the reserve still has free tracks (GRT-9010)
+                                            the reserve still has free tracks
 Gates whose loads all lie in the zone       2,538 gates joined the zone; top overflow 373 -> 937,
 joining it (build 6)                        top flow setup -2.9 ps; taken out
 Late change repaired to 20 ps of setup      Changed shard flow setup +12.0 -> +21.2 ps; the top,

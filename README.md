@@ -41,7 +41,7 @@ spent on hold and repair. Runs r13 to r15 are its change sets
 `runs/r15_release_1_1.rst`). It meets the hold and repair buffer targets,
 keeps the changed shard's and flat timing's setup above release 1.0's, and
 holds hold everywhere. It misses three of the recovery's targets, which
-stay in `signoff/pending` with their best figures and limits: global
+are listed under Open below with their best figures and limits: global
 routing ends 437 edges over capacity at the top (best 373) and 1 in the
 shard, and the top's setup at sign-off is +18.8 ps against release 1.0's
 +40.9 ps. DRC is clean on the default draw and two `--seed` draws at
@@ -137,7 +137,9 @@ finished databases of both levels. Closed in run r11: the late change,
 with its review (findings L2-1 to L2-11 in the design review) and a bench
 phase or a run for each.
 
-Open (the first two are in `signoff/pending`, as project rows):
+Open (the first two are missed targets of the recovery, listed here only:
+`signoff/pending` may hold no more than the rows of the locked pending list
+and `tool:` rows, as `signoff lock` checks):
 
 - Global routing ends over its adjusted capacity: 437 edges at the top
   (best 373, run r14), nearly all horizontal in the spine at the merge
@@ -149,11 +151,10 @@ Open (the first two are in `signoff/pending`, as project rows):
   +27.8), on `rx_data[16]` into `u_ingress.head_descriptor[17]`: the link
   inputs carry the hold delay that flat timing's earlier reference at FF
   needs, and sign-off reads such a padded port path about 22 ps below the
-  flow. Three change sets (runs r14 and r15) are listed in
-  `signoff/pending`.
+  flow. Runs r14 and r15 list the three change sets that were tried.
 - Flat hold is +2.7 ps at FF in both modes (`rx_data[50]` into the ingress
   skid register), the narrowest hold figure of the design.
-- laypnr's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
+- The router's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
   no limit or sign-off check asks for them, and nothing guards the top's
   nets into and over the shards against switching neighbours.
 - The flat reference is modelled from the shard's register count and its
