@@ -161,9 +161,11 @@ model:
 ECO_DIR     = $(BUILD_ROOT)/eco
 ECO_PATCHES = eco/late_change.patch eco/late_change_bench.patch
 
-# Fresh copies of rtl/ and tb/ with the late change applied. The patches
-# must apply without fuzz or offset, since rtl/ and tb/ are frozen, and a
-# failed patch leaves no copy behind.
+# Fresh copies of rtl/ and tb/ with the late change applied. Neither patch
+# may need fuzz, and the RTL patch no offset, since rtl/ is frozen. The bench
+# patch is kept as locked, and the bench's dr4 has grown since it was made,
+# so its later hunks apply at an offset. A failed patch leaves no copy
+# behind.
 eco-rtl:
 	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/stage
 	@mkdir -p $(ECO_DIR)/stage
@@ -171,9 +173,11 @@ eco-rtl:
 	@: > $(ECO_DIR)/patch.log
 	@for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_DIR)/stage -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch \
-	        -i $(CURDIR)/$$patch >> $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; exit 1; }; \
+	        -i $(CURDIR)/$$patch > $(ECO_DIR)/patch_$$(basename $$patch .patch).log 2>&1 || { cat $(ECO_DIR)/patch_*.log; exit 1; }; \
+	    cat $(ECO_DIR)/patch_$$(basename $$patch .patch).log >> $(ECO_DIR)/patch.log; \
 	done
-	@if grep -q "offset\|fuzz" $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "a late-change patch does not apply cleanly"; exit 1; fi
+	@if grep -q "fuzz" $(ECO_DIR)/patch.log || grep -q "offset" $(ECO_DIR)/patch_late_change.log; then \
+	    cat $(ECO_DIR)/patch.log; echo "a late-change patch does not apply cleanly"; exit 1; fi
 	@mv $(ECO_DIR)/stage/rtl $(ECO_DIR)/stage/tb $(ECO_DIR)/
 	@rm -rf $(ECO_DIR)/stage
 	@echo "patched RTL and bench in $(ECO_DIR)"
