@@ -80,7 +80,7 @@ $(BUILD_ROOT)/$(1)/synth/$(1).v: $(BUILD_ROOT)/$(1)/stamps/synth
 	@mkdir -p $(BUILD_ROOT)/$(1)/synth
 	@echo "synthesis of $(1)"
 	@$$(call logged,$(BUILD_ROOT)/$(1)/synth/synth.log,$$(call level_env,$(1)) SYNTH_SDC=$$($(1)_SDC) SYNTH_BLACKBOXES='$$($(1)_BLACKBOXES)' $$(call synth_command,$(BUILD_ROOT)/$(1)) $$($(1)_SOURCES))
-	@grep -h "FLOW-040" $(BUILD_ROOT)/$(1)/synth/synth.log
+	@$$(call synth_summary,$(BUILD_ROOT)/$(1)/synth/synth.log)
 
 $(BUILD_ROOT)/$(1)/stamps/floorplan: FORCE | $(BUILD_ROOT)/$(1)/synth/$(1).v $$(if $$($(1)_VIEWS),$(SHARD_VIEWS)/done)
 	$$(call content_stamp,$(BUILD_ROOT)/$(1)/synth/$(1).v $$($(1)_VIEWS) flow/floorplan.tcl $$($(1)_FLOW) $$($(1)_SDC) tools/tools.mk,$$(PNR_VERSION))

@@ -12,6 +12,8 @@ THREADS ?= 4
 SYNTH_SCRIPT  = tools/synth.tcl
 synth_command = gatesyn --run-record $(1)/synth/run.json $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(shell gatesyn --version)
+# The synthesis log's result line: cells, registers, area and estimated slack
+synth_summary = grep -h "FLOW-040" $(1)
 
 # ---------------------------------------------------------------------------
 # Place and route
