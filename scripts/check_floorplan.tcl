@@ -89,7 +89,7 @@ if {$scan_mode_port ne "NULL" && [$scan_mode_port getNet] ne "NULL"} {
             }
             if {[regexp {^(BUF|HB)} [$master getName]]} {
                 set next $inverted
-            } elseif {[regexp {^INV} [$master getName]]} {
+            } elseif {[regexp {^(CK)?INV} [$master getName]]} {
                 set next [expr {!$inverted}]
             } else {
                 continue
@@ -118,7 +118,7 @@ proc net_sinks {net} {
             set other [[$iterm getInst] findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
             set gate_pass [expr {[$other getNet] ne "NULL" && [dict exists $scan_mode_nets [[$other getNet] getName]]}]
         }
-        if {![$master isBlock] && ([regexp {^(BUF|HB|INV)} [$master getName]] || $gate_pass)} {
+        if {![$master isBlock] && ([regexp {^(BUF|HB|INV|CKINV)} [$master getName]] || $gate_pass)} {
             set output [[$iterm getInst] findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend sinks {*}[net_sinks [$output getNet]]
