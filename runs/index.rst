@@ -45,12 +45,16 @@ r14    syncache        sign-off         +12.2     0           +2.2      429 edge
 r15    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
 r15    syncache_shard  ECO, sign-off    +26.1     0           +10.1     n/a       0      4,043
 r15    syncache        sign-off         +18.8     0           +12.0     437 edges 0      8,374
+r16    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
+r16    syncache_shard  ECO, sign-off    +26.1     0           +10.1     n/a       0      4,043
+r16    syncache        sign-off         +15.2     0           +9.9      1,194     0      8,102
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
 for the egress change. A later RTL change needs a reason from a report, a
 review finding or a failing test. The egress output buffer changed once
-since, for the ready inputs' budget that run r09 reported.
+since, for the ready inputs' budget that run r09 reported, and the dirty
+flag's clear once, for the failing dr4 disable race (run r16).
 
 2 Records
 =========
@@ -72,6 +76,7 @@ The records are kept one file per run:
 - ``r13_scan_order_by_gate.rst``
 - ``r14_recovery.rst``
 - ``r15_release_1_1.rst``
+- ``r16_dirty_flag_scan_timing.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is

@@ -3,19 +3,19 @@ syncache,bench_latency_cycles,14
 syncache,bench_rx_per_kcycle,1000
 syncache,bench_window_end_ns,7243
 syncache,bench_window_start_ns,3243
-syncache,cell_area_um2,8374.42
+syncache,cell_area_um2,8101.87
 syncache,core_area_um2,442719
 syncache,die_area_um2,449362
-syncache,excepted_endpoints,1482
+syncache,excepted_endpoints,1486
 syncache,exceptions,20
-syncache,hold_slack_ns,0.011964
+syncache,hold_slack_ns,0.009886
 syncache,max_delays_ns,1
 syncache,period_ns,1
-syncache,power_mw,593.242
-syncache,setup_slack_ns,0.018761
-syncache,synth_cells,35439
-syncache,timed_endpoints,52267
-syncache,wire_length_um,1.95407e+06
+syncache,power_mw,592.65
+syncache,setup_slack_ns,0.015188
+syncache,synth_cells,36211
+syncache,timed_endpoints,63510
+syncache,wire_length_um,1.95724e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243
@@ -30,7 +30,7 @@ syncache_shard,period_ns,1
 syncache_shard,power_mw,71.8655
 syncache_shard,setup_slack_ns,0.101532
 syncache_shard,synth_cells,17740
-syncache_shard,timed_endpoints,32230
+syncache_shard,timed_endpoints,39406
 syncache_shard,wire_length_um,314699
 syncache_shard_eco,bench_latency_cycles,14
 syncache_shard_eco,bench_rx_per_kcycle,1000
@@ -46,5 +46,5 @@ syncache_shard_eco,period_ns,1
 syncache_shard_eco,power_mw,71.8925
 syncache_shard_eco,setup_slack_ns,0.026062
 syncache_shard_eco,synth_cells,17529
-syncache_shard_eco,timed_endpoints,32234
+syncache_shard_eco,timed_endpoints,39411
 syncache_shard_eco,wire_length_um,324199
