@@ -126,6 +126,13 @@ files naming runs r16 for both levels. Its shift constraints hold only
 scan_mode by case analysis, and give scan_en and the scan ports 4 ns
 outside the die.
 
+Cases and draws. On the same build every case of ``make check-cases``
+was caught or behaved as expected (bumps 3, cell table 6, floorplan 5,
+targets 3, flat timing 5, hand-off 12, release guard 2, reset 3, scan
+shift 8, shard run 5, shard views 6). The changed shard's DRC draws 1 and
+2 (``--only drc --seed 1`` and ``--seed 2``, 4 jobs each, side by side)
+passed, 76 of 378 windows each (1,428 and 1,378 s).
+
 scan_en in shift. At the top the worst scan_en path in the flow's final
 shift timing at SS keeps 3,975 ps (into ``u_shard3``, 4 ns outside the
 die); in the changed shard 8,592.8 ps. Sign-off's shift setup at SS is
@@ -162,8 +169,8 @@ and clock gate test enable.
   here to win the edges back.
 - The top's sign-off setup is +15.2 ps, below release 1.1's +18.8 ps and
   release 1.0's +40.9 ps, the recovery's target.
-- DRC ran on the default draws only; the ``--seed`` draws 1 and 2 of
-  release 1.1 were not repeated at the top.
+- DRC draws 1 and 2 ran on the changed shard only; the shard before the
+  late change and the top were judged on their default draws.
 - The top's hold in shift at FF (+9.9 ps) is now the top's narrowest hold
   figure at sign-off.
 

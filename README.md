@@ -29,7 +29,8 @@ writes figures in a `--record` run); flat timing and every own check pass.
 `runs/signoff.csv` holds that run's figures. CI (`.ci/run`) passed in a
 clean clone of 1547933 with an empty HOME (61 minutes, beside the sign-off
 run); the commits after it change only the scan checks, which CI does not
-run, and documents. Run r16 is not a release run: **release 1.1** is still commit
+run, and documents. On the run r16 build `make handoff` collected 20 files
+naming run r16, and every case of `make check-cases` was caught. Run r16 is not a release run: **release 1.1** is still commit
 70a3baf (run r15, `runs/r15_release_1_1.rst`, section 7), whose release
 run passed from a clean clone in 2 hours 30 minutes.
 
@@ -65,7 +66,7 @@ level, and release 1.1 was also clean on two `--seed` draws a level.
 | Port skew in func, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | 11.5 / 38.6 | at most 50 |
 | Cell area, top alone (um2) | 9,349 | 8,374 | 8,102 | reported |
 | Placed cells, design, fill and macros aside | 339,948 | 295,723 | 296,133 | reported |
-| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on the default draw at each level; no `--seed` draw run | clean on default and two draws a level |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on the default draw at each level, and on draws 1 and 2 of the changed shard | clean on default and two draws a level |
 
 Setup, hold and flat timing figures are estimates, because the SRAMs'
 timing models are typical only (Asyut-SYNC specification, section 3.1).
@@ -100,7 +101,7 @@ so the pre-change design stays buildable from committed files.
 | Port skew | at most 50 ps | changed shard 11.5 ps; top 38.6 ps (func) | r16 |
 | Coverage | 90% of lines and branches | shard 100% and 100%; top 99.7% and 98.8% | r16 |
 | Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r16 |
-| DRC | no marker | shard, changed shard and top clean on their default draws | r16 |
+| DRC | no marker | shard, changed shard and top clean on their default draws; changed shard also on draws 1 and 2 | r16 |
 
 The placed cells by kind, from `make cells` on the run r16 build. The
 design column is the top plus eight shards; the plan's 228,000 cells are
@@ -172,8 +173,10 @@ and `tool:` rows, as `signoff lock` checks):
   ingress skid register), the narrowest hold figure of the design. The
   top's own narrowest is +9.9 ps in shift at FF, `scan_in[4]` into
   `u_shard4`'s chain.
-- DRC draws 1 and 2 (`--seed`) were run on the release 1.1 build at every
-  level, not on the run r16 top.
+- DRC draws 1 and 2 (`--seed`) ran on the run r16 build of the changed
+  shard only (both clean); the shard before the late change and the top
+  were judged on their default draws. Release 1.1 was clean on both draws
+  at every level.
 - The pipeline model lets a tick operation issue while a sweep operation
   that finds nothing is in flight (specification 3.4, models document rule
   7). The shard issues a tick only once no sweep or tick operation is in
