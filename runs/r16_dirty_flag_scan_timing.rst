@@ -131,7 +131,10 @@ was caught or behaved as expected (bumps 3, cell table 6, floorplan 5,
 targets 3, flat timing 5, hand-off 12, release guard 2, reset 3, scan
 shift 8, shard run 5, shard views 6). The changed shard's DRC draws 1 and
 2 (``--only drc --seed 1`` and ``--seed 2``, 4 jobs each, side by side)
-passed, 76 of 378 windows each (1,428 and 1,378 s).
+passed, 76 of 378 windows each (1,428 and 1,378 s). The top's draw 1
+(``--only drc --seed 1`` at 14 jobs) was stopped after 145 of its 928
+windows in 41 minutes, with no verdict, since it could not end in the
+time left.
 
 scan_en in shift. At the top the worst scan_en path in the flow's final
 shift timing at SS keeps 3,975 ps (into ``u_shard3``, 4 ns outside the
