@@ -173,8 +173,8 @@ counters, clear and reset, and configuration changes. A tick that arrives
 while one is held changes no state and is not modeled. The record of a freed
 way is undefined in the model, where the SRAM keeps it. A run with RTO 2 and
 RETX_LIMIT 1, made by changing those two constants, keeps three wheel slots in
-use. It passes but takes close to the five-minute limit (section 4), so it is
-not part of ``make model``.
+use. It passes but runs past the five-minute limit (section 4), so it is not
+part of ``make model``.
 
 3.3 Properties
 --------------
@@ -204,9 +204,9 @@ Cover points make sure that the checked states include a duplicate SYN, an
 eviction, an ACK that misses, a retransmit, an expiry, a sweep operation that
 finds no due way, a bucket kept for a second due way, the fourth slot given to
 the sweep, an issue held by the result queue, a held tick waiting for a tick
-operation, a tick operation issued without room for a result, a forwarded
-bucket, a wheel word forwarded to a tick operation and a wheel word forwarded
-between buckets.
+operation, a held tick waiting for a sweep operation, a tick operation issued
+without room for a result, a forwarded bucket, a wheel word forwarded to a
+tick operation and a wheel word forwarded between buckets.
 
 4 Results
 =========
@@ -218,10 +218,10 @@ check and varied by up to half between runs on this host.
 ============================  ===========  ============  =========  ========
 Model                         States       Rules fired   Time (s)   Result
 ============================  ===========  ============  =========  ========
-messages, default             599,397      4,538,336     52         pass
-messages, restart             484,893      3,241,501     27         pass
-pipeline, RTO 1               1,441,284    5,368,028     91         pass
-pipeline, RTO 2, limit 1      4,112,732    15,226,614    253        pass
+messages, default             599,397      4,538,336     74         pass
+messages, restart             484,893      3,241,501     43         pass
+pipeline, RTO 1               1,441,284    5,374,160     136        pass
+pipeline, RTO 2, limit 1      4,112,732    15,251,226    370        pass
 ============================  ===========  ============  =========  ========
 
 The pipeline model must fail when the forward is removed. With
@@ -268,9 +268,9 @@ gives.
        after it uses the new value for its wheel slot and its due test.
      - C3
    * - 5
-     - A held tick is taken only when the sweep register is empty and no tick
-       operation is in flight, because a tick operation loads the sweep
-       register only at its S3.
+     - A tick is held until the sweep register is empty and no sweep or tick
+       operation is in flight, and is then taken ahead of requests. A tick
+       operation loads the sweep register only at its S3.
      - C4
    * - 6
      - A sweep operation names the lowest bucket of the sweep register at
@@ -281,8 +281,8 @@ gives.
        with none two, when sweep operations issue back to back.
      - none
    * - 7
-     - A tick operation may issue while such a sweep operation is in flight.
-       The writes complete in issue order, so its clear lands before the load.
+     - A held tick waits while a sweep operation is in flight, including one
+       that finds no due way.
      - none
    * - 8
      - A request or sweep operation issues only while the result queue has
@@ -294,8 +294,7 @@ gives.
      - Requests issued while the sweep register holds a bucket are counted.
        After three, the next operation goes to the sweep. A slot in which
        nothing issues is not counted, and the count clears when a sweep
-       operation issues or the sweep register empties. A tick operation is
-       taken ahead of requests.
+       operation issues or the sweep register empties.
      - none
    * - 10
      - A due test compares a way's due slot with the ``now`` of the operation,

@@ -391,14 +391,13 @@ or expires as section 4.4 of the Asyut-SYNC interface states.
 
 ``now`` advances when the tick operation issues, and every later operation,
 its due test included, uses the new value. A tick is held until the sweep
-register is empty and no tick operation is in flight, and is then taken ahead
-of requests. A second tick that arrives while one is held is dropped and
-counted as an overrun. S3 clears a bucket from the sweep register when no
-other due way is left in it, so the sweep operation issued just before that
-clear names the bucket again, finds nothing and makes no result. A bucket with
-k due ways can thus take k + 1 operations, and a bucket with none two, when
-sweep operations issue back to back. A tick operation may issue while such an
-empty operation is in flight, because writes complete in order.
+register is empty and no sweep or tick operation is in flight, and is then
+taken ahead of requests. A second tick that arrives while one is held is
+dropped and counted as an overrun. S3 clears a bucket from the sweep register
+when no other due way is left in it, so the sweep operation issued just before
+that clear names the bucket again, finds nothing and makes no result. A bucket
+with k due ways can thus take k + 1 operations, and a bucket with none two,
+when sweep operations issue back to back.
 
 Whenever sweep work waits, a counter of requests issued since the last sweep
 operation gives the next slot to the sweep after three, so that a flood on one

@@ -384,12 +384,14 @@ end;
 
 -- The operation in flight was issued one slot before and writes one edge
 -- after this issue. A tick operation in flight has not yet loaded the sweep
--- register, so a held tick waits for it. A tick operation makes no result,
--- so it issues without room in the result queue.
+-- register, so a held tick waits for it. The shard also holds the tick behind
+-- any sweep operation in flight, because it tests only the operation's kind,
+-- not whether it finds a due way. A tick operation makes no result, so it
+-- issues without room in the result queue.
 function choose() : issue_choice;
 begin
   if first_bucket(shard.sweep) = BUCKETS then
-    if tick_held & in_flight.kind != TICK then
+    if tick_held & in_flight.kind != SWEEP & in_flight.kind != TICK then
       return TICK_OP;
     endif;
   elsif !req_pending | fair = FAIR_SLOT then
@@ -415,6 +417,8 @@ begin
     choice = NOTHING & (req_pending | first_bucket(shard.sweep) != BUCKETS);
   cover "held tick waits for a tick operation"
     choice != TICK_OP & tick_held & first_bucket(shard.sweep) = BUCKETS & in_flight.kind = TICK;
+  cover "held tick waits for a sweep operation"
+    choice != TICK_OP & tick_held & first_bucket(shard.sweep) = BUCKETS & in_flight.kind = SWEEP;
   cover "tick operation issues without result room"
     choice = TICK_OP & !result_room();
 
