@@ -17,3 +17,13 @@
 if {$::design eq "syncache"} {
     set_signoff_parts -noise_cures 0
 }
+
+# The top's cells take under 2% of its core, yet laypnr's setup repair
+# weighs area against slack at its default rate and stopped short on the
+# links: "1 % of the period is worth 1.5 % of area" (RSZ-9933, run r16's
+# repair on global routes), leaving -31.6 ps at rx_valid into the ingress
+# head clock gate. Area counts for little there, so the repair may spend
+# more of it for each step of slack.
+if {$::design eq "syncache"} {
+    set_opt_config -area_per_period 20
+}
