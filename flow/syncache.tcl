@@ -115,7 +115,13 @@ set scan_band               10.0
 # Placement
 # ===========================================================================
 
-set place_density        0.60
+# The spine is about 128,000 um2 and holds about 8,000 um2 of cells, so the
+# density target alone sets how tight its clusters pack. At 0.60 the eight
+# merge buffers filled 110 x 100 um where the result buses meet, and global
+# routing found 1,194 edges over capacity there (run r16). At 0.40 they
+# spread over about half as much again; at 0.30 the longer wires cost setup
+# and the east zone's edge overflowed more.
+set place_density        0.40
 set place_options        {}
 set place_setup_margin   0
 
