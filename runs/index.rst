@@ -48,6 +48,9 @@ r15    syncache        sign-off         +18.8     0           +12.0     437 edge
 r16    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
 r16    syncache_shard  ECO, sign-off    +26.1     0           +10.1     n/a       0      4,043
 r16    syncache        sign-off         +15.2     0           +9.9      1,194     0      8,102
+r17    syncache_shard  sign-off         +101.5    0           +10.5     1 edge    0      3,996
+r17    syncache_shard  ECO, sign-off    +26.1     0           +10.1     n/a       0      4,043
+r17    syncache        sign-off         +33.4     0           +16.5     136 edges 0      8,225
 =====  ==============  ===============  ========  ==========  ========  ========  =====  ==========
 
 The RTL is frozen from commit 5c56e9e, after run r06's routed trial called
@@ -77,6 +80,7 @@ The records are kept one file per run:
 - ``r14_recovery.rst``
 - ``r15_release_1_1.rst``
 - ``r16_dirty_flag_scan_timing.rst``
+- ``r17_top_density.rst``
 
 Overflow from run r05 on is the number of global-route edges over the
 adjusted capacity, and DRC is the router's count; the decks' own result is

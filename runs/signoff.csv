@@ -3,19 +3,19 @@ syncache,bench_latency_cycles,14
 syncache,bench_rx_per_kcycle,1000
 syncache,bench_window_end_ns,7243
 syncache,bench_window_start_ns,3243
-syncache,cell_area_um2,8101.87
+syncache,cell_area_um2,8225.07
 syncache,core_area_um2,442719
 syncache,die_area_um2,449362
 syncache,excepted_endpoints,1486
 syncache,exceptions,20
-syncache,hold_slack_ns,0.009886
+syncache,hold_slack_ns,0.016455
 syncache,max_delays_ns,1
 syncache,period_ns,1
-syncache,power_mw,592.65
-syncache,setup_slack_ns,0.015188
+syncache,power_mw,592.818
+syncache,setup_slack_ns,0.033367
 syncache,synth_cells,36211
 syncache,timed_endpoints,63510
-syncache,wire_length_um,1.95724e+06
+syncache,wire_length_um,1.98093e+06
 syncache_shard,bench_latency_cycles,14
 syncache_shard,bench_rx_per_kcycle,1000
 syncache_shard,bench_window_end_ns,7243
