@@ -17,9 +17,9 @@ bumps over its whole area. Ports, formats, functions and registers are given
 in the Asyut-SYNC interface, and floorplan and clocking in the Asyut-SYNC
 specification. This document gives what the chip needs beyond them.
 
-Everything delivered is the build of run r16: the shard with the late
+Everything delivered is the build of run r17: the shard with the late
 change (section 7), made as an ECO on the routed database of the frozen
-shard, and the top laid out on that shard's views. Figures marked r16 come
+shard, and the top laid out on that shard's views. Figures marked r17 come
 from that build's final files or from its sign-off runs, which section 1.1
 summarizes.
 
@@ -30,33 +30,35 @@ The sign-off runs of the delivered build give the figures below: the
 changed shard by ``signoff run signoff/syncache_shard_eco.toml`` and the top
 by ``signoff run signoff/syncache.toml``, both with ``--record``, and
 flat timing of the top with its eight shards by the flat timing check of
-``make signoff``, all in run r16 (``make signoff`` at 8 threads into an
+``make signoff``, all in run r17 (``make signoff`` at 8 threads into an
 empty build folder; the run record gives the commit). Setup is at SS and
 hold at FF, both in mode ``func`` unless marked.
 
 ==================================  ==================  ==================
-Figure (r16)                        Changed shard       Top
+Figure (r17)                        Changed shard       Top
 ==================================  ==================  ==================
 Verdict                             SIGNOFF PASS        SIGNOFF PASS
-Setup WNS (ps)                      +26.1               +15.2
-Hold WNS (ps)                       +10.1               +16.3; shift +9.9
-Flat timing, setup and hold (ps)    n/a                 +18.0 and +2.9
+Setup WNS (ps)                      +26.1               +33.4
+Hold WNS (ps)                       +10.1               +16.5; shift +16.5
+Flat timing, setup and hold (ps)    n/a                 +20.0 and +5.9
 Static IR drop, VDD / VSS           0.35% / 0.32% (1%)  1.29% / 1.10% (2%)
-Power, TT, workload (mW)            71.89               592.65, shards
+Power, TT, workload (mW)            71.89               592.82, shards
                                                         included
-Clock latency at SS (ps)            303                 856
-Port skew at SS (ps)                11.5 (50)           38.6 (50)
+Clock latency at SS (ps)            303                 797
+Port skew at SS (ps)                11.5 (50)           23.6 (50)
 DRC markers judged                  0                   0
 ==================================  ==================  ==================
 
 The flat timing check times the top's netlist with all eight shard
 netlists, each with its own parasitics, and counts the port budgets from
 a mean clock arrival that takes in the shards' registers. Its worst setup
-path is the ``synack_ready`` input into ``u_synack_egress.output_valid``
-(+18.0 ps at SS); its worst hold is the ``rx_data`` input into the ingress
-skid register (``rx_data[306]`` to ``u_ingress.skid_descriptor[275]``),
-+2.9 ps in both modes at FF. The top's narrowest hold at sign-off is in
-mode shift, ``scan_in[4]`` into ``u_shard4``'s chain (+9.9 ps at FF).
+path lies inside the shards, ``u_pipeline.forward_record[1]`` into the
+renewal register ``u_pipeline.back_renew`` (+20.0 ps at SS); its worst
+hold is the ``rx_data`` inputs into the ingress skid and head registers
+(``rx_data[160]`` to ``u_ingress.skid_descriptor[161]``), +5.9 ps in both
+modes at FF. The top's narrowest hold at sign-off is +16.5 ps at FF in
+both modes, ``u_ingress.skid_descriptor[147]`` into
+``u_ingress.head_descriptor[147]``.
 
 2 Shard partition
 =================
@@ -64,7 +66,7 @@ mode shift, ``scan_in[4]`` into ``u_shard4``'s chain (+9.9 ps at FF).
 2.1 Outline and pins
 --------------------
 
-The shard's abstract (``syncache_shard.lef``, r16) is a block of
+The shard's abstract (``syncache_shard.lef``, r17) is a block of
 263.142 x 132.84 um. Its 699 signal pins are M5 shapes of 0.024 x 0.084 um on
 the south edge of the outline in the reference orientation. The abstract
 obstructs M1 to M6 over the whole outline, so the top routes across a shard
@@ -125,7 +127,7 @@ clock tree paths of ``clk``. The top's tree drives every shard's ``clk`` pin
 that much ahead of the top's own registers, so that the registers on both
 sides of a shard port see the same clock.
 
-The delivered top was built against the changed shard's views of run r16.
+The delivered top was built against the changed shard's views of run r17.
 Their delays for a rising edge at two input slews are listed below.
 
 =========  ================  =============  ===========
@@ -150,7 +152,7 @@ section 1.1 judge.
 The shard offers ``VDD`` and ``VSS`` on M6, as 25 straps of each net, 0.288 um
 wide, across the core from x = 1.080 to 262.062 um at a pitch of 5.4 um. The
 first ``VSS`` strap starts at y = 1.449 um and the first ``VDD`` strap at
-y = 1.833 um (abstract, r16).
+y = 1.833 um (abstract, r17).
 
 The top joins them from M7 (``flow/syncache.tcl``, ``flow/floorplan.tcl``):
 
@@ -173,7 +175,7 @@ add.
 3.1 Outline and ports
 ---------------------
 
-The die is 1,151.766 x 390.150 um (final DEF, r16). Its 1,653 signal pins are
+The die is 1,151.766 x 390.150 um (final DEF, r17). Its 1,653 signal pins are
 on M4 and M6, within the spine's height (pin origins from y = 135.1 to
 255.1 um), 625 on the west edge and 1,028 on the east edge. The supply pins
 are on M9.
@@ -207,7 +209,7 @@ APB have it in both modes, and the scan ports in mode ``shift``, where they
 are used. In ``func`` the scan controls are held at 0. It counts from the mean clock arrival at the top's registers, not
 from the clock pin, so the chip's registers that face these ports must see
 their clock as late as the top's registers do. The top's clock latency at
-SS is 856 ps (r16).
+SS is 797 ps (r17).
 
 The reset inputs are asserted asynchronously and reach only the clear pins
 of their synchronizers. Each is timed with no delay outside the die, at
@@ -266,7 +268,7 @@ A square of 50 x 50 um at the die's southeast corner (x = 1,101.766 to
 1,151.766 um, y = 0 to 50 um) is kept for the chip's process and temperature
 monitor. It holds no cell and no signal wire of the top. Routing blockages
 cover it on M1 to M7 and a placement blockage covers the rows inside it
-(final DEF, r16). Supply straps may cross it.
+(final DEF, r17). Supply straps may cross it.
 
 4 Scan
 ======
@@ -278,13 +280,13 @@ for i from 0 to 7, runs from ``scan_in[i]`` through the four chains of
 ``u_shard<i>`` in order to ``scan_out[i]``. Each scan flip-flop inverts its
 data, so a chain of odd length inverts the pattern.
 
-The chain lengths below were counted in the final netlists of run r16, by
+The chain lengths below were counted in the final netlists of run r17, by
 following each chain from its ``scan_in`` port through the scan flip-flops
 and the buffers between them. The scan shift check of that run found no
 wrong bit in any chain.
 
 =============  =====  ==========================================  ================
-Chain          Clock  Contents                                    Flip-flops (r16)
+Chain          Clock  Contents                                    Flip-flops (r17)
 =============  =====  ==========================================  ================
 Shard 0 to 3   clk    the shard's flip-flops                      1,787 each
 Top 0 to 7     clk    the four chains of the shard of that        7,148 each

@@ -121,6 +121,9 @@ floorplan 5, targets 3, flat timing 5, hand-off 12, release guard 2, reset
 3, scan shift 8, shard run 5, shard views 6). CI (``.ci/run``) passed in a
 clean clone of 4f67113 with an empty HOME in 28 minutes.
 
+Hand-off. ``make handoff THREADS=4`` on the same build, in the clone at
+commit f5872e8, collected 20 files naming run r17 for both levels.
+
 ==================================================  ======================  ======================
 Figure                                              Run r16                 Run r17
 ==================================================  ======================  ======================

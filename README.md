@@ -13,32 +13,41 @@ shard partitions, each with ten SRAMs.
 The routed top (1,151.8 x 390.2 um) with its eight shards in two rows, the
 spine of merge buffers and stations between them, and the 50 x 50 um
 keep-out at the southeast corner. The picture is written by the finishing
-stage (`flow/picture.tcl`) and copied from the layout of run r16.
+stage (`flow/picture.tcl`) and copied from the layout of run r17.
 
 ## Status
 
-**Run r16** (`runs/r16_dirty_flag_scan_timing.rst`) lays out and signs off
-commit 71e382f: release 1.1 with the dirty flag's clear mended in the
-RTL, scan_en timed in mode shift at both levels, and the scan ports given
-the specification's 4 ns outside the die in shift. `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on an empty build folder built both levels, the
-shard before and after the late change and the shard views, and gave
-**SIGNOFF PASS** at all three configurations (the shard with 28 checks,
-the changed shard with 29, the top with 29; the record check only
-writes figures in a `--record` run); flat timing and every own check pass.
-`runs/signoff.csv` holds that run's figures. CI (`.ci/run`) passed in a
-clean clone of 1547933 with an empty HOME (61 minutes, beside the sign-off
-run); the commits after it change only the scan checks, which CI does not
-run, and documents. On the run r16 build `make handoff` collected 20 files
-naming run r16, and every case of `make check-cases` was caught. Run r16 is not a release run: **release 1.1** is still commit
-70a3baf (run r15, `runs/r15_release_1_1.rst`, section 7), whose release
-run passed from a clean clone in 2 hours 30 minutes.
+**Run r17** (`runs/r17_top_density.rst`) lays out and signs off commit
+4f67113: run r16's RTL and constraints (the dirty flag's clear mended,
+scan_en timed in mode shift, the scan ports at the specification's 4 ns
+outside the die in shift), with the top placed at a density target of
+0.40 instead of 0.60 and its setup repair allowed more area for slack.
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone with an
+empty build folder built both levels, the shard before and after the late
+change and the shard views, and gave **SIGNOFF PASS** at all three
+configurations (the shard with 28 checks, the changed shard with 29, the
+top with 29; the record check only writes figures in a `--record` run);
+flat timing and every own check pass. `runs/signoff.csv` holds that run's
+figures. DRC draws 1 and 2 (`--seed`) passed at all three configurations:
+the changed shard's and the top's on the delivered build (the top's at 4
+jobs each, 928 of 4,640 windows, 8,650 and 8,719 s), the shard's on a build
+whose shard finish DEF has the same sha256. CI (`.ci/run`) passed in a
+clean clone of 4f67113 with an empty HOME (28 minutes); the commits after
+it change only documents, `runs/signoff.csv`, `runs/handoff_runs.toml` and
+the pending rows' text. On the run r17 build `make handoff` (at commit
+f5872e8) collected 20 files naming run r17, and every case of `make
+check-cases` was caught. Run r17
+is not a release run: **release 1.1** is still commit 70a3baf (run r15,
+`runs/r15_release_1_1.rst`, section 7), whose release run passed from a
+clean clone in 2 hours 30 minutes.
 
-The shard before and after the late change gives the same sign-off
-setup, hold, power and area figures as in run r15. The top's netlist changed with the RTL
-mend, and its layout with it: sign-off setup is +15.2 ps (release 1.1:
-+18.8 ps), and global routing ends 1,194 edges over its adjusted capacity
-(release 1.1: 437), with no violation after detailed routing.
+Both shard configurations are byte for byte run r16's (finish DEFs,
+views), with the same sign-off figures as in run r15. The top's netlist
+changed with run r16's RTL mend; run r17's layout of it is above release
+1.1's figures: sign-off setup +33.4 ps (release 1.1: +18.8 ps, run r16:
++15.2 ps) and global routing 136 edges over its adjusted capacity
+(release 1.1: 437, run r16: 1,194), with no violation after detailed
+routing.
 
 Release 1.1 is the buffer and power recovery at both levels: the same
 function, RTL, outline, pins and targets as release 1.0.1, with fewer cells
@@ -47,36 +56,37 @@ spent on hold and repair. Runs r13 to r15 are its change sets
 `runs/r15_release_1_1.rst`). It met the hold and repair buffer targets,
 kept the changed shard's and flat timing's setup above release 1.0's, and
 held hold everywhere. It missed three of the recovery's targets, which
-are listed under Open below with their best figures and limits: global
+stand in `signoff/pending` with their best figures, causes and attempts,
+and under Open below: global
 routing over capacity at both levels, and the top's setup at sign-off
 below release 1.0's +40.9 ps. DRC is clean on the default draw at each
 level, and release 1.1 was also clean on two `--seed` draws a level.
 
-| Figure | Release 1.0.1 (r12) | Release 1.1 (r15) | Run r16 | Recovery target |
+| Figure | Release 1.0.1 (r12) | Release 1.1 (r15) | Run r17 | Recovery target |
 |---|---|---|---|---|
 | Hold buffers, shard | 4,245 | 586 | 586 | at most 2,000 |
-| Hold buffers, top | 9,437 | 2,770 | 1,914 | at most 5,000 |
-| Slew and timing repair buffers, top | 27,725 | 18,207 | 18,756 | at most 20,000 |
-| Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 437 | 1 / 1,194 | 0 / 0 (missed) |
-| Setup at SS, shard / changed shard / top (ps, estimate) | +65.7 / +19.6 / +27.8 | +101.5 / +26.1 / +18.8 | +101.5 / +26.1 / +15.2 | changed shard +19.6 (met), top +40.9 (missed) |
-| Hold at FF, shard / changed shard / top (ps, estimate) | +7.1 / +5.4 / +13.1 | +10.5 / +10.1 / +12.0 | +10.5 / +10.1 / +9.9 | met |
-| Flat timing, setup at SS / hold at FF (ps, estimate) | +3.2 / +6.8 | +16.4 / +2.7 | +18.0 / +2.9 | +9.2 (met) / met |
-| Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 593.24 | 71.87 / 71.89 / 592.65 | reported |
+| Hold buffers, top | 9,437 | 2,770 | 2,719 | at most 5,000 |
+| Slew and timing repair buffers, top | 27,725 | 18,207 | 18,303 | at most 20,000 |
+| Global-route overflow, shard / top (edges) | 2 / 461 | 1 / 437 | 1 / 136 | 0 / 0 (missed) |
+| Setup at SS, shard / changed shard / top (ps, estimate) | +65.7 / +19.6 / +27.8 | +101.5 / +26.1 / +18.8 | +101.5 / +26.1 / +33.4 | changed shard +19.6 (met), top +40.9 (missed) |
+| Hold at FF, shard / changed shard / top (ps, estimate) | +7.1 / +5.4 / +13.1 | +10.5 / +10.1 / +12.0 | +10.5 / +10.1 / +16.5 | met |
+| Flat timing, setup at SS / hold at FF (ps, estimate) | +3.2 / +6.8 | +16.4 / +2.7 | +20.0 / +5.9 | +9.2 (met) / met |
+| Power, shard / changed shard / top with shards (mW, TT, workload) | 71.74 / 71.77 / 592.68 | 71.87 / 71.89 / 593.24 | 71.87 / 71.89 / 592.82 | reported |
 | IR drop, shard / top (VDD) | 0.45% / 1.28% | 0.35% / 1.29% | 0.35% / 1.29% | 1% / 2% |
-| Port skew in func, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | 11.5 / 38.6 | at most 50 |
-| Cell area, top alone (um2) | 9,349 | 8,374 | 8,102 | reported |
-| Placed cells, design, fill and macros aside | 339,948 | 295,723 | 296,133 | reported |
-| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on the default draw at each level, and on draws 1 and 2 of the changed shard | clean on default and two draws a level |
+| Port skew in func, changed shard / top (ps) | 11.6 / 23.0 | 11.5 / 30.3 | 11.5 / 23.6 | at most 50 |
+| Cell area, top alone (um2) | 9,349 | 8,374 | 8,225 | reported |
+| Placed cells, design, fill and macros aside | 339,948 | 295,723 | 296,822 | reported |
+| DRC | default draws clean | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on the default draw and draws 1 and 2 of the shard, the changed shard and the top (met) | clean on default and two draws a level |
 
 Setup, hold and flat timing figures are estimates, because the SRAMs'
 timing models are typical only (Asyut-SYNC specification, section 3.1).
 
-The run r16 figures come from the sign-off reports of that run
+The run r17 figures come from the sign-off reports of that run
 (`build/signoff/*/report.json`), `make cells` and the flat timing check of
 its build; the release 1.1 figures from those of the first release run,
 whose finish DEFs equal the release commit's build. Power is sign-off's
 workload figure at TT. The release 1.0.1 figures are those of run r12.
-The top's hold figure in run r16 is mode shift's at FF (func: +16.3 ps).
+The top's hold figure in run r17 is the same in modes func and shift at FF.
 Port skew is mode func's, whose limit is 50 ps; shift's limit is 500 ps.
 
 The RTL is frozen from commit 5c56e9e; the late change is the patch
@@ -85,44 +95,53 @@ so the pre-change design stays buildable from committed files.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 ns | changed shard +26.1 ps, top +15.2 ps setup at SS (estimate) | r16 |
-| Hold | 0 ps | changed shard +10.1 ps, top +9.9 ps at FF (estimate) | r16 |
-| Flat timing, top with eight shards | met | setup +18.0 ps at SS, hold +2.9 ps at FF (estimate) | r16 |
-| Scan ports and scan_en in shift | 4 ns outside the die | timed at 4 ns; top shift setup +408.7 ps at SS, hold +9.9 ps at FF (estimate) | r16 |
-| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r16 |
-| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r16 |
-| Shard cells | at most 48,000 | 18,057 logic, 27,349 placed | r16 |
-| Shard outline | at most 35,000 um2 | 34,956 um2 | r16 |
-| Top logic cells | 1.5 x 32,000 in the netlist | 36,211 synthesized | r16 |
-| Planned size | 228,000 cells | 179,880 logic cells, 296,133 placed (below) | r16 |
-| IR drop | shard 1%, top 2% | changed shard 0.35% / 0.32%; top 1.29% / 1.10% (VDD / VSS) | r16 |
-| Power | no target | 592.6 mW, shards included (TT, workload) | r16 |
-| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r16 |
-| Port skew | at most 50 ps | changed shard 11.5 ps; top 38.6 ps (func) | r16 |
-| Coverage | 90% of lines and branches | shard 100% and 100%; top 99.7% and 98.8% | r16 |
-| Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r16 |
-| DRC | no marker | shard, changed shard and top clean on their default draws; changed shard also on draws 1 and 2 | r16 |
+| Clock | 1.0 ns | changed shard +26.1 ps, top +33.4 ps setup at SS (estimate) | r17 |
+| Hold | 0 ps | changed shard +10.1 ps, top +16.5 ps at FF (estimate) | r17 |
+| Flat timing, top with eight shards | met | setup +20.0 ps at SS, hold +5.9 ps at FF (estimate) | r17 |
+| Scan ports and scan_en in shift | 4 ns outside the die | timed at 4 ns; top shift setup +390.9 ps at SS, hold +16.5 ps at FF (estimate) | r17 |
+| Throughput | 1,000 descriptors per 1,000 cycles | 1,000 (`FIGURE rx_per_kcycle`) | r17 |
+| Latency | at most 16 cycles | 14 (`FIGURE latency_cycles`) | r17 |
+| Shard cells | at most 48,000 | 18,057 logic, 27,349 placed | r17 |
+| Shard outline | at most 35,000 um2 | 34,956 um2 | r17 |
+| Top logic cells | 1.5 x 32,000 in the netlist | 36,211 synthesized | r17 |
+| Planned size | 228,000 cells | 180,151 logic cells, 296,822 placed (below) | r17 |
+| IR drop | shard 1%, top 2% | changed shard 0.35% / 0.32%; top 1.29% / 1.10% (VDD / VSS) | r17 |
+| Power | no target | 592.8 mW, shards included (TT, workload) | r17 |
+| SLVT share | at most 28% | 0% (SLVT barred in the flow) | r17 |
+| Port skew | at most 50 ps | changed shard 11.5 ps; top 23.6 ps (func) | r17 |
+| Coverage | 90% of lines and branches | shard 100% and 100%; top 99.7% and 98.8% | r17 |
+| Mutants | 26 of 30, 14 of 20 in control | shard 30 and 19; top 30 and 20 | r17 |
+| DRC | no marker | shard, changed shard and top clean on their default draws and on draws 1 and 2 | r17 |
 
-The placed cells by kind, from `make cells` on the run r16 build. The
+The placed cells by kind, from `make cells` on the run r17 build. The
 design column is the top plus eight shards; the plan's 228,000 cells are
 logic cells (24,000 a shard and 36,000 at the top). The shard column is
 the changed shard, whose logic cells include the new cells of the patch.
 
 | Kind | Shard, each | Top alone | Design |
 |---|---|---|---|
-| Logic cells of the netlist | 18,057 | 35,424 | 179,880 |
-| Clock tree buffers | 649 | 950 | 6,142 |
-| Hold buffers | 586 | 1,914 | 6,602 |
-| Slew and timing repair buffers | 1,924 | 18,756 | 34,148 |
-| Port buffers | 701 | 735 | 6,343 |
+| Logic cells of the netlist | 18,057 | 35,695 | 180,151 |
+| Clock tree buffers | 649 | 1,065 | 6,257 |
+| Hold buffers | 586 | 2,719 | 7,407 |
+| Slew and timing repair buffers | 1,924 | 18,303 | 33,695 |
+| Port buffers | 701 | 685 | 6,293 |
 | Spare cells and their ties | 374 | 0 | 2,992 |
-| Tie cells | 20 | 59 | 219 |
+| Tie cells | 20 | 60 | 220 |
 | Tap cells | 5,038 | 19,503 | 59,807 |
-| Placed cells, fill and macros aside | 27,349 | 77,341 | 296,133 |
+| Placed cells, fill and macros aside | 27,349 | 78,030 | 296,822 |
 
 `make cells` fails while a level is over the buffer or overflow targets,
-and does so on the run r16 build (overflow 1 and 1,194 edges).
+and does so on the run r17 build (overflow 1 and 136 edges).
 
+Closed in run r17: the top's layout of run r16's netlist is back above
+release 1.1's figures (sign-off setup +33.4 against +18.8 ps, global
+routing 136 against 437 edges over capacity), by a placement density of
+0.40 that spreads the merge buffers and a setup repair allowed more area
+for slack; DRC draws 1 and 2 at all three configurations, each clean
+(the shard's on a build with the delivered finish DEF); the pipeline model and the
+specification's and models document's issue rules hold a tick while a
+sweep operation is in flight, as the shard does (specification 3.4,
+models document rules 5 and 7).
 Closed in run r16: the dirty flag is cleared by every copy that raised
 ACTIVE, also when ENABLE falls as ACTIVE rises, and the locked bench's dr4
 disable race passes (specification 4.1, interface 5.3); scan_en is timed
@@ -153,35 +172,25 @@ finished databases of both levels. Closed in run r11: the late change,
 with its review (findings L2-1 to L2-11 in the design review) and a bench
 phase or a run for each.
 
-Open (the first two are missed targets of the recovery, listed here only:
-`signoff/pending` may hold no more than the rows of the locked pending list
-and `tool:` rows, as `signoff lock` checks):
+Open (the first two are missed targets of the recovery, listed in
+`signoff/pending` with their figures, causes and attempts):
 
-- Global routing ends over its adjusted capacity: 1,194 edges at the top
-  in run r16 (release 1.1: 437; best 373, run r14), and 1 edge in the
+- Global routing ends over its adjusted capacity: 136 edges at the top in
+  run r17 (release 1.1: 437; run r16: 1,194), 122 of them at the egress
+  zone's west edge and 14 in and beside the merge, and 1 edge in the
   shard beside the wheel SRAM's pins. Every such edge keeps free tracks,
   and detailed routing leaves no violation at either level. Runs r14
-  (section 8) and r15 list the attempts; the top's layout moved with the
-  RTL mend's netlist in run r16, and nothing was tried there to win the
-  edges back.
-- Top setup at sign-off is +15.2 ps in run r16 (release 1.0: +40.9,
-  release 1.1: +18.8), on `rx_valid` into the ingress head clock gate's
-  enable: the link inputs carry the hold delay that flat timing's earlier
-  reference at FF needs, and sign-off reads such padded port paths below
-  the flow. Runs r14 and r15 list the three change sets that were tried.
-- Flat hold is +2.9 ps at FF in both modes (`rx_data[306]` into the
-  ingress skid register), the narrowest hold figure of the design. The
-  top's own narrowest is +9.9 ps in shift at FF, `scan_in[4]` into
-  `u_shard4`'s chain.
-- DRC draws 1 and 2 (`--seed`) ran on the run r16 build of the changed
-  shard only (both clean); the shard before the late change and the top
-  were judged on their default draws. Release 1.1 was clean on both draws
-  at every level.
-- The pipeline model lets a tick operation issue while a sweep operation
-  that finds nothing is in flight (specification 3.4, models document rule
-  7). The shard issues a tick only once no sweep or tick operation is in
-  the pipeline's front half (`tick_ready` in `rtl/syncache_shard_issue.v`),
-  so the model checks more issue orders than the shard takes.
+  (section 8), r15 and r17 (section 3) list the attempts.
+- Top setup at sign-off is +33.4 ps in run r17 (release 1.0: +40.9,
+  release 1.1: +18.8), on `synack_ready` into
+  `u_synack_egress.output_valid`: the link inputs carry the hold delay
+  that flat timing's earlier reference at FF needs (here three hold cells,
+  176 ps at SS), and sign-off reads such padded port paths below the flow
+  (+45.1 ps). Runs r14, r15 and r17 list the change sets that were tried.
+- Flat hold is +5.9 ps at FF in both modes (`rx_data` into the ingress
+  skid and head registers), the narrowest hold figure of the design. The
+  top's own narrowest is +16.5 ps at FF in both modes,
+  `u_ingress.skid_descriptor` into `u_ingress.head_descriptor`.
 - The router's crosstalk cures are off at the top (`tools/pnr_settings.tcl`):
   no limit or sign-off check asks for them, and nothing guards the top's
   nets into and over the shards against switching neighbours.
@@ -197,7 +206,7 @@ and `tool:` rows, as `signoff lock` checks):
 - The shard's `req_` and `res_` pins interleave along the south edge
   rather than forming two halves; `doc/integration.rst` gives the pins as
   built. The shard's pins are frozen by the late change.
-- One control mutant survives at each shard configuration of the run r16
+- One control mutant survives at each shard configuration of the run r17
   build, as in release 1.1, the same edit in both: bit 5 of the constant `6'd0` inverted
   in the sweep's `now_next` (shard #102, changed shard #103). It is argued,
   not proved, to change nothing at the ports (run r10: the slot pointer
