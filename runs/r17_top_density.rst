@@ -118,8 +118,9 @@ in the working copy, whose shard finish DEF has the same sha256.
 Cases and CI. On the sign-off run's build every case of ``make
 check-cases`` was caught or behaved as expected (bumps 3, cell table 6,
 floorplan 5, targets 3, flat timing 5, hand-off 12, release guard 2, reset
-3, scan shift 8, shard run 5, shard views 6). CI (``.ci/run``) passed in a
-clean clone of 4f67113 with an empty HOME in 28 minutes.
+3, scan shift 8, shard run 5, shard views 6). CI (``.ci/run``) passed with
+an empty HOME in clean clones of 4f67113 (28 minutes) and of f7f9b8c (35
+minutes).
 
 Hand-off. ``make handoff THREADS=4`` on the same build, in the clone at
 commit f5872e8, collected 20 files naming run r17 for both levels.
