@@ -387,19 +387,19 @@ Two duplicates with different         The second is compared with the first's ``
                                       dropped when it is the same. Both are counted, and
                                       their SYN-ACK requests leave in arrival order.
 A duplicate while a tick is held      The held tick issues once its shard's sweep register
-                                      is empty and no sweep operation is in flight, and
-                                      then goes ahead of requests. Until then requests go
-                                      ahead of the sweep, within the bound of section 4.4.
-                                      A duplicate that waits at issue while the sweep
-                                      still has work therefore issues ahead of the held
-                                      tick, and its renewal is due at now + RTO of the last
-                                      tick taken. With RTO 1 this is the held tick's slot,
-                                      and the held tick's own sweep retransmits the entry
-                                      with retries 1. With a larger RTO the first
-                                      retransmit comes RTO - 1 ticks after the held tick.
-                                      A duplicate that reaches issue after the sweep has
-                                      ended issues behind the held tick, as behind any
-                                      tick taken.
+                                      is empty and no sweep or tick operation is in flight,
+                                      and then goes ahead of requests. Until then requests
+                                      go ahead of the sweep, within the bound of
+                                      section 4.4. A duplicate that waits at issue while
+                                      the sweep still has work therefore issues ahead of
+                                      the held tick, and its renewal is due at now + RTO of
+                                      the last tick taken. With RTO 1 this is the held
+                                      tick's slot, and the held tick's own sweep
+                                      retransmits the entry with retries 1. With a larger
+                                      RTO the first retransmit comes RTO - 1 ticks after
+                                      the held tick. A duplicate that reaches issue after
+                                      the sweep has ended issues behind the held tick, as
+                                      behind any tick taken.
 ====================================  ======================================================
 
 The ports show a tick only by its nominal time, so the first retransmit
