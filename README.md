@@ -33,8 +33,11 @@ the changed shard's and the top's on the delivered build (the top's at 4
 jobs each, 928 of 4,640 windows, 8,650 and 8,719 s), the shard's on a build
 whose shard finish DEF has the same sha256. CI (`.ci/run`) passed with an
 empty HOME in clean clones of 4f67113 (28 minutes) and of f7f9b8c, which
-holds the run's record, figures and pending rows (35 minutes); the commit
-after it changes only this README and the run record. On the run r17 build `make handoff` (at commit
+holds the run's record, figures and pending rows (35 minutes); the commits
+after it change only this README, the run record and one sentence of the
+interface's section 4.7 (a held tick also waits while a tick operation is
+in flight, as the shard and specification 3.4 have it). On the run r17
+build `make handoff` (at commit
 f5872e8) collected 20 files naming run r17, and every case of `make
 check-cases` was caught. Run r17
 is not a release run: **release 1.1** is still commit 70a3baf (run r15,
